@@ -127,8 +127,11 @@ wide, and saturate at 65,535.
 
 An edge belongs to one of eight classes. The class is 4d + r, where d is the
 direction (0 rising, 1 falling) and r is the run-length bin (0 to 3) given by
-the limits ``RUN_LIMIT_1``, ``RUN_LIMIT_2`` and ``RUN_LIMIT_3``
-(r = 0 below ``RUN_LIMIT_1``, r = 3 at or above ``RUN_LIMIT_3``).
+the limits ``RUN_LIMIT_1``, ``RUN_LIMIT_2`` and ``RUN_LIMIT_3``. The bin r is
+the number of these limits that the run length reaches (run length >= limit),
+so r = 0 below ``RUN_LIMIT_1`` and r = 3 at or above ``RUN_LIMIT_3`` when the
+limits increase. The limits take two registers, and edges checked between the
+two writes of a change see the old third limit with the new first two.
 
 5 Trigger record
 ================
