@@ -1,0 +1,23 @@
+# ============================================================================
+# abc_speed.abc : ABC mapping for delay
+# ============================================================================
+&get -n
+&st
+&dch
+&nf
+&st
+&syn2
+&if -g -K 6
+&synch2
+&nf
+&st
+&syn2
+&if -g -K 6
+&synch2
+&nf
+&put
+buffer -c
+topo
+stime -c
+upsize -c
+dnsize -c

@@ -1,0 +1,218 @@
+# ============================================================================
+# top_floorplan.tcl : outline, slices, record macros and pins
+# ============================================================================
+
+source flow/top_open.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Round up to a multiple of a grid step, in um
+proc snap {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Instances by master
+# ----------------------------------------------------------------------------
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Slices in channel order, by the channel index in the instance name
+set slices {}
+foreach inst [instances_of trg_slice] {
+    if {![regexp {(\d+)\D*$} [$inst getName] -> channel]} {
+        error "no channel index in slice instance [$inst getName]"
+    }
+    lappend slices [list $channel $inst]
+}
+set slices [lsort -integer -index 0 $slices]
+if {[lmap entry $slices {lindex $entry 0}] ne {0 1 2 3}} {
+    error "expected slices of channels 0 to 3, found [llength $slices]"
+}
+
+# Record banks in bank order
+set banks {}
+foreach inst [instances_of fakeram_256x64] {
+    lappend banks [list [$inst getName] $inst]
+}
+set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
+if {[llength $banks] != 2} {
+    error "expected two record banks, found [llength $banks]"
+}
+
+set slice_master [[lindex $slices 0 1] getMaster]
+set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Block origins sit on 0.432 um in x and 2.16 um in y, common multiples of
+# the site, the row and the M4 and M5 track pitches, so that every block pin
+# lies on a routing track.
+set grid_x 0.432
+set grid_y 2.16
+set row_height 0.27
+
+set core_margin   2.16
+set west_strip    3.8
+set south_strip   8.0
+set north_strip   20.0
+set channel_width 10.0
+set column_logic  12.0
+set column_margin 3.0
+
+set slice_x0    [snap [expr {$core_margin + $west_strip}] $grid_x]
+set slice_y0    [snap [expr {$core_margin + $south_strip}] $grid_y]
+set slice_pitch [snap [expr {$slice_width + $channel_width}] $grid_x]
+
+set slices_east [expr {$slice_x0 + 3 * $slice_pitch + $slice_width}]
+set bank_x      [snap [expr {$slices_east + $column_logic}] $grid_x]
+set core_east   [snap [expr {$bank_x + $bank_width + $column_margin}] $grid_x]
+set die_width   [expr {$core_east + $core_margin}]
+
+set slices_north [expr {$slice_y0 + $slice_height}]
+set core_rows    [expr {int(ceil(($slices_north + $north_strip - $core_margin) / $row_height))}]
+set core_north   [expr {$core_margin + $core_rows * $row_height}]
+set die_height   [expr {$core_north + $core_margin}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin $core_east $core_north] \
+    -site $site
+source $kit_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: die %.3f x %.3f um, channel %.3f um, slice %.3f x %.3f um" \
+    $die_width $die_height [expr {$slice_pitch - $slice_width}] $slice_width $slice_height]
+
+# ----------------------------------------------------------------------------
+# Slices along the south side, channel 0 at the west
+# ----------------------------------------------------------------------------
+
+foreach entry $slices {
+    lassign $entry channel inst
+    set x [expr {$slice_x0 + $channel * $slice_pitch}]
+    place_inst -name [$inst getName] -origin [list $x $slice_y0] -orientation R0 -status FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Record banks in the east column, pins facing west
+# ----------------------------------------------------------------------------
+
+# Bank 1 stands under the north strip, where records are formed, and bank 0
+# below it, leaving the south of the column to the register front end.
+set bank_pitch [snap [expr {$bank_height + 4.0}] $grid_y]
+set bank_y1    [expr {floor(($core_north - $bank_height - 2.0) / $grid_y) * $grid_y}]
+set bank_y0    [expr {$bank_y1 - $bank_pitch}]
+foreach inst $banks y [list $bank_y0 $bank_y1] {
+    place_inst -name [$inst getName] -origin [list $bank_x $y] -orientation R0 -status FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Macro legality
+# ----------------------------------------------------------------------------
+
+check_macros
+
+# ----------------------------------------------------------------------------
+# Rows, end caps and taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Channels between the slices
+# ----------------------------------------------------------------------------
+
+# The channels carry the register bus and the clock trunk north, so global
+# placement may fill them only thinly from the north strip.
+for {set channel 0} {$channel < 3} {incr channel} {
+    set x0 [expr {$slice_x0 + $channel * $slice_pitch + $slice_width}]
+    set x1 [expr {$slice_x0 + ($channel + 1) * $slice_pitch}]
+    create_blockage -region [list $x0 $slice_y0 $x1 $slices_north] -max_density 20
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc bits {name width} {
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "${name}\[$bit\]"
+    }
+    return $names
+}
+
+proc span {from to} {
+    return [format "%.3f-%.3f" $from $to]
+}
+
+# Each sample port stands straight under its slice pin, on the same M5 track,
+# so that the ingress register of every bit lies on a short vertical run.
+set pin_depth 0.24
+foreach entry $slices {
+    lassign $entry channel inst
+    set names [list "smp_valid\[$channel\]" smp_valid]
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names "smp_data\[[expr {128 * $channel + $bit}]\]" "smp_data\[$bit\]"
+    }
+    foreach {port slice_pin} $names {
+        set box [[$inst findITerm $slice_pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        place_pin -pin_name $port -layer M5 -location [list $x [expr {$pin_depth / 2}]] \
+            -pin_size [list 0.024 $pin_depth]
+    }
+}
+
+# Sample clock and reset in the channel at the centre of the south edge
+set centre [expr {$slice_x0 + 2 * $slice_pitch - ($slice_pitch - $slice_width) / 2}]
+set centre [expr {round($centre / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk_smp -layer M5 -location [list $centre [expr {$pin_depth / 2}]] \
+    -pin_size [list 0.024 $pin_depth]
+place_pin -pin_name rst_smp_n -layer M5 -location [list [expr {$centre + 0.96}] [expr {$pin_depth / 2}]] \
+    -pin_size [list 0.024 $pin_depth]
+
+# Trigger interface over the middle of the north edge
+set trigger_pins [concat trg_arm trg_holdoff trg_rec_valid [bits trg_rec_data 64]]
+set_io_pin_constraint -pin_names $trigger_pins \
+    -region top:[span [expr {$slice_x0 + $slice_pitch}] [expr {$slice_x0 + 3 * $slice_pitch}]]
+
+# Register port and its clock and reset on the east edge
+set register_pins [concat clk_reg rst_reg_n reg_req reg_we reg_ack \
+    [bits reg_addr 16] [bits reg_wdata 32] [bits reg_rdata 32]]
+set_io_pin_constraint -pin_names $register_pins -region right:*
+
+# Scan on the west edge, level with the slice pins that each port serves, so
+# that the long runs to the eastern slices lie in the strips, where repair can
+# place repeaters, and not over the slices. The slices take scan inputs at
+# their south edge and give scan outputs at their north edge.
+set slice_scan_inputs [concat scan_en [lrange [bits scan_in 20] 0 15]]
+set north_scan_pins   [concat [lrange [bits scan_in 20] 16 19] [bits scan_out 20]]
+set_io_pin_constraint -pin_names $slice_scan_inputs \
+    -region left:[span $core_margin $slice_y0]
+set_io_pin_constraint -pin_names $north_scan_pins \
+    -region left:[span $slices_north $core_north]
+
+place_pins -hor_layers M4 -ver_layers M5
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db $::env(OUT)

@@ -1,0 +1,62 @@
+# ============================================================================
+# top_open.tcl : views, design and constraints of a top stage
+# ============================================================================
+
+source flow/kit.tcl
+source $::env(CONFIG)
+source flow/checks.tcl
+set_thread_count $::env(NUM_THREADS)
+
+# The kit's SIMPLE libraries put timing groups on output pins, which the
+# reader skips with a warning on every cell.
+suppress_message STA 1212
+
+# ----------------------------------------------------------------------------
+# Timing views at the slow corner
+# ----------------------------------------------------------------------------
+
+foreach lib [kit_cell_libs SS $vts] {
+    read_liberty $lib
+}
+foreach macro $macros {
+    read_liberty [kit_macro_lib $macro]
+}
+foreach block $blocks {
+    read_liberty $block_views/${block}_ss.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set input $::env(INPUT)
+if {[file extension $input] eq ".v"} {
+    read_lef $kit_tech_lef
+    foreach lef [kit_cell_lefs $vts] {
+        read_lef $lef
+    }
+    foreach macro $macros {
+        read_lef [kit_macro_lef $macro]
+    }
+    foreach block $blocks {
+        read_lef $block_views/$block.lef
+    }
+    read_verilog $input
+    link_design $design
+} else {
+    read_db $input
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+source $kit_dir/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops the grid solver, so they
+# take the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+read_constraints $flow_sdc
+check_constraints

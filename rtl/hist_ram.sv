@@ -1,0 +1,31 @@
+// ============================================================================
+// hist_ram.sv : histogram memory, one 128x64 register file
+// ============================================================================
+
+module hist_ram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  // Both enables are held off during scan shift, because the shifting
+  // pattern would otherwise read and write the macro at random.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable & ~scan_en),
+    .wen_in    (write_enable & ~scan_en),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rdata_out (read_data)
+  );
+
+endmodule
