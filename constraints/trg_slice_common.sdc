@@ -44,7 +44,11 @@ set_max_transition 160 [current_design]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the driver out, because write_timing_model would
+# count it into every arc and the top drives the ports with its own cells
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -94,7 +94,9 @@ derived in the Saltarello-TRG Specification, section 3.
    ============= =========== ==================================================
 
 While either domain is in reset, no register access is started and
-``reg_ack`` stays low. A request that the sample side has already started
+``reg_ack`` does not rise. It is low throughout a register domain reset. A
+``reg_ack`` that is already high when the sample domain alone is reset stays
+high until ``reg_req`` falls. A request that the sample side has already started
 when the register domain is reset is completed, and its acknowledge is
 discarded. A request pending when the sample domain alone is reset is executed
 after the sample reset ends. The ingress row accepts no samples while any part
@@ -128,10 +130,10 @@ wide, and saturate at 65,535.
 An edge belongs to one of eight classes. The class is 4d + r, where d is the
 direction (0 rising, 1 falling) and r is the run-length bin (0 to 3) given by
 the limits ``RUN_LIMIT_1``, ``RUN_LIMIT_2`` and ``RUN_LIMIT_3``. The bin r is
-the number of these limits that the run length reaches (run length >= limit),
-so r = 0 below ``RUN_LIMIT_1`` and r = 3 at or above ``RUN_LIMIT_3`` when the
-limits increase. The limits take two registers, and edges checked between the
-two writes of a change see the old third limit with the new first two.
+3 when the run length reaches ``RUN_LIMIT_3`` (run length >= limit), else 2
+when it reaches ``RUN_LIMIT_2``, else 1 when it reaches ``RUN_LIMIT_1``, and
+0 otherwise. The limits take two registers, and edges checked between the two
+writes of a change see the old third limit with the new first two.
 
 5 Trigger record
 ================

@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   specification.rst : function, pipeline, resets and floorplan
+   specification.rst : function, resets, size, floorplan, power and budgets
    ============================================================================
 
 =====================================
@@ -59,6 +59,125 @@ reset from the synchronized signal, and datapath registers that are always
 written before they are read have no reset. A register behind a clock gate
 takes its reset through the gate's enable.
 
+3.1 Distribution
+----------------
+
+Every stage of a reset chain is set from its synchronizer at the first clock
+edge after assertion, and the stages release one cycle apart. The table below
+gives the depth of each reset in register stages after its synchronizer.
+
+.. table:: Reset depth
+
+   ================ ========== ============= ===== =====================================
+   Reset            Domain     Source        Depth Registers cleared
+   ================ ========== ============= ===== =====================================
+   ``smp_rst``      sample     ``rst_smp_n`` 1     top control registers, ``rst_smp``
+                                                   of the four slices
+   slice units      sample     ``smp_rst``   3     every unit of a slice, through its
+                                                   boundary and distribution registers
+   ``smp_rst_late`` sample     ``rst_smp_n`` 4     ingress valid bits, timestamp,
+                                                   register bus master
+   ``smp_reg_rst``  sample     ``rst_reg_n`` 4     start of an access by the bus master
+   ``reg_rst``      register   ``rst_reg_n`` 0     register side of the crossing,
+                                                   ``reg_ack``
+   ``reg_smp_rst``  register   ``rst_smp_n`` 0     start and completion of an access on
+                                                   the register side
+   ================ ========== ============= ===== =====================================
+
+``smp_rst_late`` is asserted with ``smp_rst`` and released three cycles after
+it. The register reset enters the sample domain through its own synchronizer
+and a chain of the same four stages. Both resets of the register domain act
+straight from their synchronizers, so ``reg_ack`` falls as soon as
+``rst_reg_n`` is asserted, and each is held for one more register clock
+after its synchronizer releases. ``reg_ack`` is the acknowledge register ANDed
+with ``reg_rst``.
+
+3.2 Release sequence
+--------------------
+
+Edges are counted from the first ``clk_smp`` edge after ``rst_smp_n`` rises.
+A reset register that is released at edge k lets its registers take their
+first functional update at edge k + 1. The sample domain leaves reset in the
+order below.
+
+.. table:: Release of the sample domain
+
+   ===== ===================================================================
+   Edge  Event
+   ===== ===================================================================
+   1, 2  the synchronizer releases
+   3     ``smp_rst`` is released, and the top control registers leave reset
+   4     the slices' boundary reset register is released
+   5     the slices' unit reset is released
+   6     the slices' units run, and ``smp_rst_late`` is released
+   7     the ingress row captures its first samples (STAMP cycle 0), and the
+         register bus master can take a request
+   ===== ===================================================================
+
+If the synchronizer misses edge 1, every event moves one edge later. The
+ingress row and the bus master enter reset first and leave it last, so no
+sample or register access reaches a unit that is still in reset.
+
+In the register domain, ``reg_rst`` is released at the third ``clk_reg`` edge
+after ``rst_reg_n`` rises, and a request held on ``reg_req`` can be taken at
+the fourth.
+
+3.3 Minimum lengths
+-------------------
+
+Each reset must be held low for at least 20 ns, with both clocks running.
+Within its own domain a reset needs one clock edge, because the first edge
+sets every stage of its chain, and 20 ns holds 21 sample clock edges and 4
+register clock edges. The minimum is set by the register crossing. A reset
+clears the handshake level that its domain drives, and the other domain must
+see that level low before its own gate opens, or it takes a stale request or
+acknowledge (Saltarello-TRG Design Review, DR-4). The table below gives both
+cases for a reset of length L.
+
+.. table:: Minimum reset lengths
+
+   ============= ============================ ======================= ========
+   Reset         Stale level low at the far   Far side's gate closed  Minimum
+                 side by                      until at least          L
+   ============= ============================ ======================= ========
+   ``rst_reg_n`` 12.8 ns (``req_level``)      L + 5 sample cycles     8.1 ns
+   ``rst_smp_n`` 17.8 ns (acknowledge level)  L + 2 register cycles   7.8 ns
+   ============= ============================ ======================= ========
+
+A register reset clears ``req_level`` at most two register cycles (10 ns)
+after assertion, and the sample side sees it low within three sample cycles
+(2.8 ns), by 12.8 ns. The bus master's gate ``smp_reg_rst`` stays closed
+until at least L + 4.7 ns, so L must be at least 8.1 ns.
+
+A sample reset clears the acknowledge level within three sample cycles
+(2.8 ns), and the register side sees it low three register cycles (15 ns)
+later, by 17.8 ns. The register side's gate ``reg_smp_rst`` stays closed until
+at least L + 10 ns, so L must be at least 7.8 ns. A length of 20 ns covers
+both cases with about 12 ns to spare.
+
+3.4 Reset of one domain
+-----------------------
+
+The table below gives the effect of a reset asserted in one domain alone, at
+any time.
+
+.. table:: Reset of one domain alone
+
+   ============= ==============================================================
+   Reset         Effect
+   ============= ==============================================================
+   ``rst_smp_n`` The sample domain restarts as in section 3.2, and each slice
+                 runs its zeroing walk (section 4.5.4). The register side
+                 starts and completes no access while the reset lasts. A
+                 request pending on the register side is executed after the
+                 bus master leaves reset, and ``reg_ack`` keeps its level
+                 (section 5.3).
+   ``rst_reg_n`` ``reg_ack`` falls at once and ``req_level`` is cleared. The
+                 sample domain runs on, and the slices, trigger, timestamp and
+                 record buffer keep their state. An access that the sample side
+                 has started is completed without an acknowledge (section 5.3).
+   ============= ==============================================================
+
 4 Channel slice
 ===============
 
@@ -110,6 +229,14 @@ The run length of an edge is the time from the opening crossing of the
 previous edge to the opening crossing of this edge, saturating at 65,535. The
 previous edge counts even when it was dropped for want of a slot. The first
 edge after an unknown run is measured and counted, but is not checked.
+
+The low level in use may lie above the high level, from LEVELS or from
+FRACTIONS with FL above FH. A transition that then crosses both levels
+between the same two samples makes an edge whose closing crossing is not
+later than its opening one. Its time is zero or negative and reads as 0, so
+the edge is too fast for every window whose minimum is above 0. A transition
+whose two crossings lie between different pairs of samples makes no edge,
+because each of its crossings follows a crossing of the other direction.
 
 4.4 Classifier
 --------------
@@ -164,6 +291,79 @@ levels in use become L = B + floor(A x FL / 256) and H = B + floor(A x FH / 256)
 where B is the base mode, A the top mode minus B, and FL and FH the fractions
 of FRACTIONS. Otherwise the levels in use are those of LEVELS.
 
+4.5.1 Start lane
+~~~~~~~~~~~~~~~~
+
+The start lane comes from a 16-bit Galois LFSR with the taps 0xB400
+(x^16 + x^14 + x^13 + x^11 + 1). It is loaded with 0xACE1 at reset, advances
+every cycle, valid or not, and gives the start lane in its bits 3:0. CLEAR
+does not change it.
+
+4.5.2 Update pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the end of the cycle in which each step of an update is
+done, for a sample that is at the histogram's input in cycle n.
+
+.. table:: Update pipeline
+
+   ============ ==========================================================
+   End of cycle Step
+   ============ ==========================================================
+   n            sample selected, bin registered
+   n + 1        read address registered at the macro
+   n + 2        macro read
+   n + 3        word registered
+   n + 4        count incremented, masked write lands, result registered
+   n + 5        running mode updated
+   ============ ==========================================================
+
+An update reads its word before the write-backs of the two updates ahead of it
+have landed, one a cycle after its read and one on the read edge itself. Two
+result registers hold the counts of those updates and are forwarded to a
+later update of the same bin, the more recent first. A bin count saturates at
+2^32 - 1.
+
+4.5.3 Aging walk
+~~~~~~~~~~~~~~~~
+
+The test "written count >= AGING" is registered, and the walk starts in the
+cycle after the registered test is seen. The samples of the five cycles after
+the sample whose update met the threshold are still counted. Updates then
+stop and the operations in flight drain. Both mode counts are halved, and the
+128 words are read and written back halved. One aging walk halves both
+histograms. STATUS[17] is high for 137 cycles. An aging walk does not change
+the levels in use, but a window that ends while it runs is not eligible for
+AUTO.
+
+4.5.4 Zeroing walk
+~~~~~~~~~~~~~~~~~~
+
+Reset or CLEAR cancels every operation in flight and starts the zeroing walk.
+STATUS[17] is high during reset and for 132 cycles after it, and for 132
+cycles from the second cycle after a CLEAR write is executed. CLEAR also sets
+the mid level to 128, restarts the window of 4096 cycles, and sets AUTO in use
+to 0, so the levels in use return to those of LEVELS.
+
+4.5.5 Mid level and levels in use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mid level is computed in the last cycle of a window and includes that
+cycle's sample. A window with no valid cycle keeps the mid level. An invalid
+cycle counts in neither histogram and in neither the minimum nor the maximum.
+
+AUTO eligibility is tested in the last cycle of a window, and the new levels
+are in use 10 cycles later. With AUTO off, the levels in use follow LEVELS one
+cycle after the register is written, before ``cfg_ack`` is raised.
+
+4.5.6 Bin reads
+~~~~~~~~~~~~~~~
+
+A bin read is taken once for each request, and only while no walk or drain
+runs. It takes its histogram's update slot for one cycle, and the other
+histogram still counts that cycle's sample. The count returned includes every
+update of the earlier cycles, forwarded as for an update.
+
 4.6 Registers
 -------------
 
@@ -171,6 +371,13 @@ The slice register block decodes the ``cfg`` bus, holds the registers of the
 Saltarello-TRG Interface, section 6.3, and keeps the counters. A bin read is
 passed to its histogram, which answers in the read slot described in
 section 4.5.
+
+``cfg_rdata`` is 0 whenever ``cfg_ack`` is low. The increments of EDGES,
+DROPPED and VIOLATIONS are registered once before they are added, so a
+clearing write loses the increment registered in the cycle before it. Each of
+the 15 configuration words (CTRL, LEVELS, FRACTIONS, MODE_MIN, AGING,
+RUN_LIMITS_A, RUN_LIMITS_B and WINDOW_0 to WINDOW_7) has its own clock gate,
+enabled by its write strobe or by reset.
 
 5 Top level
 ===========
@@ -202,6 +409,20 @@ A trigger is accepted when TRG_CTRL.ENABLE is 1, ``trg_arm`` is high,
 cycles. Where several violations fire in one cycle, the earliest is recorded.
 At most one record is made per cycle.
 
+The time of a violation is the time of its edge's closing crossing, as the
+Saltarello-TRG Interface, section 4, defines it from the position.
+
+Activity that starts at t' ends at t' + 8W, and the channel is inactive at
+that time. A write to TRG_ACTIVE or TRG_AB_WIN applies to windows opened by
+violations after the write, and a running window keeps its end. With
+TRG_AB_WIN = 0 the A-then-B mode never fires. The pending A condition is
+cleared while MODE is 0. In the A-then-B mode it starts and ends as described
+above, whatever the values of ENABLE, ``trg_arm`` and ``trg_holdoff``.
+
+With TRG_HOLDOFF = 0 a trigger can be accepted in every cycle. With
+TRG_HOLDOFF = H, a trigger accepted in cycle m makes the cycles m + 1 to
+m + H refuse triggers.
+
 5.2 Timestamp and record buffer
 -------------------------------
 
@@ -209,6 +430,18 @@ The 48-bit timestamp counts sample clock cycles as defined for STAMP in the
 Saltarello-TRG Interface, section 5. Each accepted trigger is driven on
 ``trg_rec_*`` and stored in the record buffer, two ``fakeram_256x64`` banks
 selected by the lowest bit of the record index.
+
+The record's MODE bit is TRG_CTRL.MODE in the cycle of the trigger decision.
+``trg_rec_data`` holds the last record while ``trg_rec_valid`` is low, and is
+0 after reset. TRG_COUNT counts every accepted trigger, including the records
+lost to a full buffer.
+
+The buffer is full when its count, taken before a REC_HI removal in the same
+cycle, is 512, so a record that arrives in the cycle of that removal is lost.
+A REC_LO read finds the buffer empty or not when the read reaches the bank,
+not when it is requested. STAMP_LO returns the count of the cycle in which the
+read is executed. Writes to read-only registers are ignored, and a write to
+REC_LO or REC_HI removes nothing.
 
 5.3 Register front end
 ----------------------
@@ -218,6 +451,12 @@ passes it to the sample domain by a level handshake through two-flop
 synchronizers, with address and data held stable across the crossing. The
 sample side executes the access on the top-level registers or on the ``cfg``
 bus of the addressed slice, and returns the acknowledge the same way.
+
+A request that the sample side has already started when the register domain
+is reset is completed, and its acknowledge is never raised. After that reset
+the register side starts no new request until the acknowledge level that it
+receives from the sample side is low. A ``reg_ack`` that is already high when
+the sample domain alone is reset stays high until ``reg_req`` falls.
 
 6 Pipeline and latency
 ======================
@@ -243,3 +482,402 @@ The sample bus to trigger record latency is 13 cycles, against a limit of 15.
    12    top   trigger decision (arm, holdoff, Boolean or A-then-B)
    13    top   record output register driving ``trg_rec_*``
    ===== ===== ======================================================
+
+7 Size
+======
+
+7.1 Channel slice
+-----------------
+
+The table below compares the first slice synthesis with the planned cells by
+unit. Flip-flops are included in the cells.
+
+.. table:: Cells of the slice by unit
+
+   ===================================== ======= ====================== ===========
+   Unit                                  Planned First slice synthesis  Flip-flops
+   ===================================== ======= ====================== ===========
+   Level                                 1,500   1,428                  298
+   Interpolator                          6,000   9,651                  610
+   Pairing                               4,000   1,812                  224
+   Classifier (compaction, check)        7,500   7,249                  436
+   Histogram                             2,500   4,670                  598
+   Registers                             2,500   2,580                  547
+   Boundary registers, clock gates       \-      674                    308
+   Total                                 24,000  28,064                 3,021
+   ===================================== ======= ====================== ===========
+
+The first slice placement holds 29,050 standard cells, 99.3% of them LVT, with
+1,384 taps and end caps.
+
+The planned counts took a flip-flop as one cell. The kit's DFFHQN has only an
+inverted output, and synthesis puts an inverter behind 2,321 of the 3,021 flip-
+flops, which accounts for more than half of the excess. The interpolator holds
+32 three-step divisions of about 260 cells each beside their registers. The
+histogram carries the 436 flip-flops of its two bank pipelines (read word, two
+forwarding registers and the mode count of each bank), and its lane search
+(1,076 cells) and level computation (956 cells). The pairing unit stays under
+its planned count, because its find-last scan moves only three flags and a
+7-bit position through its four levels.
+
+``EDGE_SLOTS`` stays at 8. Eight slots are needed to measure 8 edges per cycle
+(8.5 Gb/s), and 8 is the only value from 6 to 10 that meets the throughput
+goal with the fewest cells. The slice's planned size is therefore replaced by
+its measured count.
+
+7.2 Top level
+-------------
+
+The table below compares the first top synthesis with the planned cells of
+the top's own logic.
+
+.. table:: Cells of the top level by unit
+
+   ========================================== ======= ====================
+   Unit                                       Planned First top synthesis
+   ========================================== ======= ====================
+   Ingress row and port buffers               1,300   1,037
+   Cross-channel trigger                      5,500   11,681
+   Timestamp, record formation, output        700     813
+   Record buffer control                      700     772
+   Register front end, bridge, top registers  2,800   1,604
+   Resets, clock gates, repair, tree          2,000   45
+   Total                                      13,000  15,952
+   ========================================== ======= ====================
+
+The trigger holds the Boolean mode (5,031 cells), the A-then-B mode (3,936)
+and the registers of stages 10 to 12 with the selection of the earliest
+violation (2,714). The Boolean mode compares each of the 32 violations of a
+cycle with the first violation and the carried activity of the other three
+channels, and selects one of 16 truth-table bits for each. The A-then-B mode
+orders and measures each of the 64 pairs of A and B candidates. The
+timestamp takes 505 cells and the record output 308. The register front end
+takes 216 cells, the bridge 483 and the top registers 905.
+
+The top has 2,361 flip-flops, 8 synchronizer flip-flops and 14 clock gates.
+Repair and clock tree buffers come with placement and the tree, and the first
+top placement holds 17,957 cells. The top's planned size is corrected to its
+measured count of about 15,950 cells (Saltarello-TRG Design Review, DR-21),
+and no logic is added to reach a size. The block as placed holds about
+134,000 standard cells and 10 macros.
+
+8 Floorplan and clocking
+========================
+
+8.1 Slice outline
+-----------------
+
+The slice is a 2:1 rectangle, standing upright, at 53% utilization of
+standard cells and macros over the core. The core area A is the synthesized
+cell area with the scan flip-flops' extra width and an allowance of 5% for
+repair buffers and taps, plus the macro area, divided by 0.53. With a margin m
+of 1.08 um on each side, the die width W follows from (W - 2m)(2W - 2m) = A and
+is rounded up to 0.27 um. The table below gives the figures of the first
+slice placement.
+
+.. table:: Slice outline
+
+   ======================================== ======================
+   Figure                                   Value
+   ======================================== ======================
+   Standard cell area, synthesized          3,448.3 um2
+   Scan flip-flop swap                      220.2 um2
+   Macro area                               561.8 um2
+   Core area needed                         8,327.8 um2
+   Die                                      66.420 x 132.840 um
+   Core                                     64.260 x 130.680 um
+   Utilization after placement              52.0%
+   ======================================== ======================
+
+8.2 Slice macros and pins
+-------------------------
+
+The two histogram macros (8.36 um by 33.6 um, pins on one long edge on M4)
+cannot share one edge with their halos, so one stands against each side edge
+(Saltarello-TRG Design Review, DR-20). The base histogram's macro stands at
+the west edge, mirrored (MY), and the top histogram's at the east edge (R0),
+so both pin edges face the logic between them. Both take their samples from
+the boundary input registers, as the level unit does, so they stand beside
+the south band that holds those registers, the level unit and the histogram
+logic. They sit at the lowest row that keeps their 2 um halo, at y = 3.24 um in
+the first slice placement.
+
+The slice's pins are on M5, on the south and north edges, as the table below
+gives.
+
+.. table:: Slice pin edges
+
+   ====== ================================ =============================================
+   Edge   Pins                             Placement
+   ====== ================================ =============================================
+   south  ``smp_data``                     lane 0 at the west, each lane's 8 pins under
+                                           its own column between the macros
+   south  ``smp_valid``, ``clk_smp``       in a 2 um gap at the middle
+   south  ``scan_en``, ``scan_in``         west end, beside the west macro
+   north  ``scan_out``, ``evt_*``          west 55% of the edge, slot 0 at the west
+   north  ``rst_smp``, ``cfg_*``           east 45% of the edge
+   ====== ================================ =============================================
+
+Signals are routed on M2 to M6 and the clock on M4 to M6. The supply pins are
+the M6 straps.
+
+8.3 Top level
+-------------
+
+The four slices stand in a row along the south side, channel 0 at the west,
+with their origins on a grid of 0.432 um by 2.16 um so that every slice pin
+lies on a routing track. The channels between the slices are 10 um rounded up
+to that grid. A strip under the slices holds the port buffers and the ingress
+row, and a strip above them holds the channel event registers, the trigger,
+the timestamp and the record output register. A strip of 3.8 um at the west
+takes the scan ports. The east column holds 12 um of logic, the two record
+macros (16.72 um by 42.0 um) with their pins facing west, and a margin of
+3 um. Bank 1 stands under the north strip, where records are formed, and bank 0
+below it, and the register front end takes the south of the column. The table
+below gives the figures of the first top placement.
+
+.. table:: Top floorplan
+
+   ======================================== ======================
+   Figure                                   Value
+   ======================================== ======================
+   Die                                      329.184 x 162.270 um
+   Slice, as placed                         64.530 x 129.060 um
+   Channel between slices                   10.206 um
+   South strip                              8.64 um
+   North strip                              20.2 um
+   ======================================== ======================
+
+The first top placement used the views of an earlier slice placement. The top
+outline is derived from the slice outline and follows it.
+
+The top's ports are grouped by interface on the edges below. Pins on the
+south and north edges are on M5, and pins on the east and west edges on M4.
+
+.. table:: Top pin edges
+
+   ====== ============================================ ====================================
+   Edge   Ports                                        Placement
+   ====== ============================================ ====================================
+   south  ``smp_valid``, ``smp_data``                  each bit under its slice pin, in
+                                                       channel order from west to east
+   south  ``clk_smp``, ``rst_smp_n``                   in the channel at the centre
+   north  ``trg_arm``, ``trg_holdoff``, ``trg_rec_*``  over slices 1 and 2
+   east   ``clk_reg``, ``rst_reg_n``, ``reg_*``        along the edge
+   west   ``scan_en``, ``scan_in[15:0]``               level with the south strip
+   west   ``scan_in[19:16]``, ``scan_out``             level with the north strip
+   ====== ============================================ ====================================
+
+The top routes signals on M1 to M7 and carries power on M8 and M9.
+
+8.4 Clocks
+----------
+
+``clk_smp`` (0.941 ns) clocks the slices, the ingress row, the trigger, the
+timestamp, the record buffer and the sample side of the register crossing.
+``clk_reg`` (5.0 ns) clocks only the register side of the crossing, at the
+east edge. Both run at 10 ns in shift mode. Each level builds its own tree, and
+clock nets are limited to a slew of 80 ps.
+
+The slice's tree has a BUFx12f root and BUFx4, BUFx8 and BUFx12f buffers over
+clusters of up to 20 sinks within 40 um. The histogram macros' clock pins are
+taken off the net before the tree is built, and each is then driven by a
+buffer of its own beside the nearest leaf buffer, from that leaf's input, so
+the macros see as many buffers as the flip-flops do.
+
+At the top, ``clk_smp`` enters at the south centre and runs north through the
+channels. The top's tree takes each slice's clock pin as a sink with the
+slice's insertion delay, as the slice's timing views give it, so the top's
+registers are clocked at the mean arrival of the slices' registers. A flat
+timing run of the whole hierarchy checks that balance at each corner.
+
+8.5 Scan chains
+---------------
+
+Every flip-flop except the reset synchronizers is a scan flip-flop, stitched
+after placement into chains that never mix clocks and never end on a
+synchronizer's first stage. The table below gives the chains.
+
+.. table:: Scan chains
+
+   =========== ========= =========== ===================================================
+   Chains      Level     Clock       Contents
+   =========== ========= =========== ===================================================
+   4c to 4c+3  slice c   ``clk_smp`` the slice's 3,021 flip-flops (first slice synthesis),
+                                     entering at the south edge and leaving at the north
+   16 to 18    top       ``clk_smp`` the top's sample domain flip-flops
+   19          top       ``clk_reg`` the register side of the crossing
+   =========== ========= =========== ===================================================
+
+9 Power
+=======
+
+9.1 Grids
+---------
+
+Both levels have rails along the rows on M1 and M2 and straps on M5 and M6.
+The slice's M6 straps are its supply pins, and the top adds M7, M8 and M9
+over the whole die. The table below gives the straps of each level.
+
+.. table:: Power grid
+
+   ===== ========== ======== ======== ===========================================
+   Layer Level      Width    Pitch    Use
+   ===== ========== ======== ======== ===========================================
+   M1    both       0.018 um 0.54 um  rails, following the cell pins
+   M2    both       0.018 um 0.54 um  rails over M1
+   M5    both       0.12 um  5.4 um   straps, and vias to the macros' M4 pins
+   M6    both       0.288 um 5.4 um   straps, the slice's supply pins
+   M7    top        0.544 um 10.8 um  straps landing on the slices' M6 pins
+   M8    top        1.6 um   8.64 um  straps
+   M9    top        1.6 um   8.64 um  straps, the top's supply pins and feeds
+   ===== ========== ======== ======== ===========================================
+
+The M7 width matches the widest V6 bar cut, which must span the strap. Each
+slice is joined to the top's M7 by 144 VDD and 120 VSS via stacks from M6 to
+M7.
+
+9.2 Static IR drop
+------------------
+
+The static drop limit of 3% per rail is split between the levels, since
+their drops add. The slice takes 0.5% and the top 2.5%, from the feed points
+to the slice pins and to the top's own cells (Saltarello-TRG Design Review,
+DR-7). Each ``fakeregfile_128x64`` macro is taken at 2 mW and each
+``fakeram_256x64`` macro at 3 mW.
+
+At about 1.1 W/mm2 over the die, point feeds on a pitch of 50 um would drop
+about 2.5% at the top, so the supply is fed through pad-sized areas on M9. The
+die is divided into columns and rows of at most 50 um, and each rail has one
+pad of 16 um in each of them, VDD and VSS alternating along x. A pad feeds
+every M9 strap of its net that it covers, at points 4 um apart along the
+strap. The table below gives the feeds of the first top placement.
+
+.. table:: Supply feeds
+
+   ======================================== ======================
+   Figure                                   Value
+   ======================================== ======================
+   Pad size                                 16 um
+   Pads per rail                            7 x 4
+   Pad pitch                                47.0 x 40.6 um
+   Feed points, VDD                         208
+   Feed points, VSS                         192
+   ======================================== ======================
+
+The feed points are written by ``flow/top_feeds.tcl`` from the top's grid into
+the sign-off configuration. The drop has not yet been measured at either
+level.
+
+10 Timing budgets
+=================
+
+10.1 Reference of the port budgets
+----------------------------------
+
+Every port budget counts from the mean clock arrival at the registers of the
+block that owns the port, which the SDC sets with ``at_mean_arrival``. A
+neighbouring block therefore needs this block's insertion delay at each
+corner to place its own launch and capture edges. The table below gives the
+insertion delays, from the clock port to the mean arrival at the registers.
+They are to be measured in the first routed run of each level.
+
+.. table:: Insertion delay
+
+   ================== =========== ================= ================= =================
+   Level              Clock       SS                TT                FF
+   ================== =========== ================= ================= =================
+   ``trg_slice``      ``clk_smp`` to be measured    to be measured    to be measured
+   ``saltarello_trg`` ``clk_smp`` to be measured    to be measured    to be measured
+   ``saltarello_trg`` ``clk_reg`` to be measured    to be measured    to be measured
+   ================== =========== ================= ================= =================
+
+10.2 Slice port budgets
+-----------------------
+
+Every slice input and output is registered at the slice boundary, and the top
+drives and captures it with a register beside the slice (the ingress row under
+the south edge, the event registers and the register bus above the north
+edge).
+A port path therefore holds one register and a short wire on each side, and
+the period less the setup uncertainty is split evenly between the two sides.
+The budgets below apply to every slice port, ``rst_smp`` and the scan ports
+included, and hold is checked from the clock edge itself.
+
+.. table:: Slice port budgets
+
+   ====== ========= ============== =============== ============
+   Mode   Period    Input delay    Output delay    Minimum
+   ====== ========= ============== =============== ============
+   func   941 ps    456.5 ps       456.5 ps        0
+   shift  10,000 ps 4,986 ps       4,986 ps        0
+   ====== ========= ============== =============== ============
+
+The top's port budgets are given in the Saltarello-TRG Integration Notes.
+
+10.3 Flow constraints
+---------------------
+
+Sign-off times the ``func`` and ``shift`` modes with ``scan_en`` set by case
+analysis. An integrated clock gate whose test enable is held at 1 passes no
+clock edge in OpenSTA, so a flow that held ``scan_en`` at 1 would leave the
+registers behind clock gates untimed in shift mode. The flow therefore times
+one SDC for each level with ``scan_en`` free, so that placement, clock tree and
+routing repair see the scan hops and the gated registers at the functional
+period (Saltarello-TRG Design Review, DR-6).
+
+In the slice's flow SDC (``constraints/trg_slice_flow.sdc``) the paths from
+``scan_en`` take ten cycles (9.4 ns) for setup, with their hold check at the
+launch edge, because ``scan_en`` changes only between shift and capture while
+the clock runs at 10 ns. The top's flow SDC gives ``scan_en`` the whole period
+from the west edge. Both flow SDCs set a fanout limit (16 in the slice, 20 at
+the top), so that repair builds trees for ``scan_en`` and the reset
+distribution instead of buffer chains.
+
+10.4 ECO margins
+----------------
+
+The production stepping adds 5 ps of hold uncertainty and lowers the data
+slew limit from 160 ps to 120 ps, and its ECO may change at most 3% of the
+standard cells of each level. That allowance is about 870 cells in the slice
+(29,050 cells at the first slice placement) and about 540 at the top (17,957
+cells at the first top placement). Hold buffers must stay under 8% of the
+cell area (Saltarello-TRG Design Review, DR-8).
+
+The base flow's repair margins are derived from the first routed run of each
+level, which counts two figures. The first is the number of nets whose data
+slew lies between 120 ps and 160 ps, each of which needs one resize or buffer.
+The second is the number of hold endpoints at the fast corner with less than
+5 ps of slack, with those that the flat timing run reads below 5 ps added,
+each of which needs about one buffer. If their sum is above half of the
+allowance, the next run repairs slew to a lower target and hold with a larger
+margin, until the sum fits in half of the allowance. The other half is kept
+for the ECO's own fixes and for the resizes that its buffers cause. The hold
+margin starts at 15 ps, which covers the added 5 ps and the 4 to 6 ps by which
+flat timing reads block hold worse than the block alone.
+
+11 Macro models
+===============
+
+The platform's Verilog model of ``fakeregfile_128x64`` is single-port, and the
+models of both macro types OR their writes into the array, so the project
+uses its own behavioural models, with the pins of the kit's LEF, in every
+simulation of RTL and netlists (Saltarello-TRG Design Review, DR-14). The
+table below gives their behaviour.
+
+.. table:: Macro models
+
+   ====================== ============================ ===========================================
+   Macro                  Write                        Read
+   ====================== ============================ ===========================================
+   ``fakeregfile_128x64`` masked write on ``wclk``,    registered on ``rclk`` while ``ren_in`` is
+                          bits of ``wmask_in`` at 1    high, output held while it is low. A read
+                          take ``wdata_in`` and the    on the edge that writes the same word
+                          rest keep their value        returns the old contents.
+   ``fakeram_256x64``     whole word, with ``ce_in``   registered with ``ce_in`` high and
+                          and ``we_in`` high           ``we_in`` low, output held otherwise
+   ====================== ============================ ===========================================
+
+The kit gives both macros a typical timing view only. Their cells take a
+derate of 10% in every mode, and every timing figure that rests on them is an
+estimate.

@@ -15,12 +15,25 @@ suppress_message STA 1212
 # Views
 # ----------------------------------------------------------------------------
 
-# Standard cells first, so that the session's units are the kit's ps and fF
-foreach lib [kit_cell_libs SS $vts] {
-    read_liberty $lib
-}
-foreach macro $macros {
-    read_liberty [kit_macro_lib $macro]
+# Standard cells first, so that the session's units are the kit's ps and fF.
+# Stages from the clock tree on repair the slow and the fast corner together.
+if {[info exists stage_corners]} {
+    define_corners {*}$stage_corners
+    foreach corner $stage_corners {
+        foreach lib [kit_cell_libs [string toupper $corner] $vts] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner [kit_macro_lib $macro]
+        }
+    }
+} else {
+    foreach lib [kit_cell_libs SS $vts] {
+        read_liberty $lib
+    }
+    foreach macro $macros {
+        read_liberty [kit_macro_lib $macro]
+    }
 }
 
 # ----------------------------------------------------------------------------

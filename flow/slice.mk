@@ -19,6 +19,86 @@ $(eval $(call openroad_stage,trg_slice,3_1_global_place,flow/global_place.tcl,$(
 $(eval $(call openroad_stage,trg_slice,3_2_repair_design,flow/repair_design.tcl,$(SLICE)/3_1_global_place.odb,$(SLICE_SDC)))
 $(eval $(call openroad_stage,trg_slice,3_3_detail_place,flow/detail_place.tcl,$(SLICE)/3_2_repair_design.odb,$(SLICE_SDC)))
 
+# ----------------------------------------------------------------------------
+# Scan to GDS
+# ----------------------------------------------------------------------------
+
+$(eval $(call openroad_stage,trg_slice,3_4_scan_stitch,flow/scan_stitch.tcl,$(SLICE)/3_3_detail_place.odb,$(SLICE_SDC)))
+$(eval $(call openroad_stage,trg_slice,4_1_cts,flow/clock_tree.tcl,$(SLICE)/3_4_scan_stitch.odb,$(SLICE_SDC) /opt/signoff/sdc.tcl))
+$(eval $(call openroad_stage,trg_slice,5_1_global_route,flow/global_route.tcl,$(SLICE)/4_1_cts.odb,$(SLICE_SDC) /opt/signoff/sdc.tcl))
+$(eval $(call openroad_stage,trg_slice,5_2_fill,flow/fill.tcl,$(SLICE)/5_1_global_route.odb,$(SLICE_SDC)))
+$(eval $(call openroad_stage,trg_slice,5_3_detail_route,flow/detail_route.tcl,$(SLICE)/5_2_fill.odb,$(SLICE_SDC)))
+$(eval $(call openroad_stage,trg_slice,6_final,flow/final.tcl,$(SLICE)/5_3_detail_route.odb,$(SLICE_SDC) /opt/signoff/sdc.tcl))
+
+# The final stage writes the DEF, netlist and SPEF beside its database
+$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+	test -f $@
+
+# GDS: the DEF streamed with the platform's layer map, cells kept as
+# instances. The register files have no layout in the kit.
+SLICE_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/klayout.lyt: flow/slice.mk flow/kit.tcl
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $@ \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --reference-dir $(SLICE)
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def $(SLICE)/klayout.lyt $(SLICE_GDS_CELLS)
+	GDS_ALLOW_EMPTY='fakeregfile.*' \
+	  $(TIME) -o $(SLICE)/logs/6_gds.time \
+	  klayout -zz -rd design_name=trg_slice \
+	    -rd in_def=$(SLICE)/6_final.def \
+	    -rd in_files="$(SLICE_GDS_CELLS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@.tmp \
+	    -rd tech_file=$(SLICE)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/6_gds.log
+	mv $@.tmp $@
+
+$(SLICE)/6_final.png: $(SLICE)/6_final.odb flow/final_image.tcl
+	CONFIG=flow/trg_slice.cfg.tcl INPUT=$< OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/final_image.tcl 2>&1 | tee $(SLICE)/logs/6_image.log
+	test -f $@
+
+slice-scan:     $(SLICE)/3_4_scan_stitch.odb
+slice-cts:      $(SLICE)/4_1_cts.odb
+slice-grt:      $(SLICE)/5_1_global_route.odb
+slice-route:    $(SLICE)/5_3_detail_route.odb
+slice-final:    $(SLICE)/6_final.odb $(SLICE)/6_final.gds $(SLICE)/6_final.png
+.PHONY: slice-scan slice-cts slice-grt slice-route slice-final
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+# One session a corner, each from the final layout and its SPEF. The top's
+# flow reads them from build/views, where slice-views installs them.
+SLICE_VIEW_INPUTS := $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice_views.tcl \
+                     constraints/trg_slice_views.sdc constraints/trg_slice_common.sdc
+
+$(SLICE)/views/trg_slice_%.lib: $(SLICE_VIEW_INPUTS) | kit
+	@mkdir -p $(SLICE)/views
+	CONFIG=flow/trg_slice.cfg.tcl CORNER=$* INPUT=$(SLICE)/6_final.odb SPEF=$(SLICE)/6_final.spef OUT_DIR=$(SLICE)/views \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/slice_views.tcl \
+	  2>&1 | tee $(SLICE)/logs/views_$*.log
+	test -f $@
+
+$(SLICE)/views/trg_slice.lef: $(SLICE)/views/trg_slice_ss.lib
+	test -f $@
+
+SLICE_VIEWS_BUILT := $(SLICE)/views/trg_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/trg_slice_$(corner).lib)
+
+slice-views: $(SLICE_VIEWS_BUILT)
+	@mkdir -p build/views
+	cp $(SLICE_VIEWS_BUILT) $(SLICE)/6_final.v $(SLICE)/6_final.spef build/views/
+	cd build/views && mv 6_final.v trg_slice.v && mv 6_final.spef trg_slice.spef
+.PHONY: slice-views
+
 slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_3_pdn.odb
 slice-place:     $(SLICE)/3_3_detail_place.odb $(SLICE)/3_place.png

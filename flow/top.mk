@@ -7,7 +7,7 @@ TOP_RTL     ?= $(shell jq -r '.files[]' designs/saltarello_trg.json)
 TOP_SDC     := constraints/saltarello_trg_flow.sdc
 TOP_OPEN    := flow/top_open.tcl flow/top_config.tcl flow/kit.tcl flow/checks.tcl flow/stamp.sh
 
-# Slice views for the top: the placed slice's by default, or the estimate
+# Slice views for the top: the routed slice's by default, or the estimate
 # (make ... TOP_VIEWS=build/views/provisional) before the slice is placed
 TOP_VIEWS   ?= build/views
 SLICE_VIEWS := $(TOP_VIEWS)/trg_slice.lef $(TOP_VIEWS)/trg_slice_ss.lib
@@ -16,21 +16,17 @@ SLICE_VIEWS := $(TOP_VIEWS)/trg_slice.lef $(TOP_VIEWS)/trg_slice_ss.lib
 # Slice views
 # ----------------------------------------------------------------------------
 
-SLICE_VIEW_SOURCE ?= $(SLICE)/3_3_detail_place.odb
+# The slice's flow writes one view a corner from its final layout and SPEF
+build/views/trg_slice_%.lib: $(SLICE)/views/trg_slice_%.lib
+	@mkdir -p build/views
+	cp $< $@
+
+build/views/trg_slice.lef: $(SLICE)/views/trg_slice.lef
+	@mkdir -p build/views
+	cp $< $@
 
 build/views/provisional/trg_slice.lef build/views/provisional/trg_slice_ss.lib: flow/top_slice_provisional.tcl
 	tclsh flow/top_slice_provisional.tcl build/views/provisional
-
-# One session a corner, the abstract with the slow one
-build/views/trg_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/top_slice_views.tcl $(SLICE_SDC) | kit
-	@mkdir -p build/views/logs
-	CORNER=$* OUT_DIR=build/views INPUT=$< SDC=constraints/trg_slice_flow.sdc CLOCK_TREE_BUILT=0 \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/top_slice_views.tcl \
-	  2>&1 | tee build/views/logs/trg_slice_$*.log
-	test -f $@
-
-build/views/trg_slice.lef: build/views/trg_slice_ss.lib
-	test -f $@
 
 top-slice-views: build/views/trg_slice.lef build/views/trg_slice_ss.lib \
                  build/views/trg_slice_tt.lib build/views/trg_slice_ff.lib
@@ -41,7 +37,7 @@ top-slice-provisional: build/views/provisional/trg_slice.lef
 # Stages
 # ----------------------------------------------------------------------------
 
-$(eval $(call synth_stage,saltarello_trg,$(TOP_RTL),))
+$(eval $(call synth_stage,saltarello_trg,$(TOP_RTL),flow/top_config.tcl flow/abc_speed.abc))
 
 # $(1) stage, $(2) script, $(3) input checkpoint, $(4) other inputs
 define top_stage
@@ -60,24 +56,84 @@ $(eval $(call top_stage,2_1_floorplan,flow/top_floorplan.tcl,$(TOP)/1_synth.v))
 $(eval $(call top_stage,2_2_scan,flow/top_scan.tcl,$(TOP)/2_1_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call top_stage,2_3_pdn,flow/top_pdn.tcl,$(TOP)/2_2_scan.odb))
 $(eval $(call top_stage,3_1_global_place,flow/top_global_place.tcl,$(TOP)/2_3_pdn.odb))
-$(eval $(call top_stage,3_2_repair_design,flow/top_repair_design.tcl,$(TOP)/3_1_global_place.odb))
-$(eval $(call top_stage,3_3_detail_place,flow/top_detail_place.tcl,$(TOP)/3_2_repair_design.odb))
+$(eval $(call top_stage,3_2_scan_chains,flow/top_scan_chains.tcl,$(TOP)/3_1_global_place.odb))
+$(eval $(call top_stage,3_3_repair_design,flow/top_repair_design.tcl,$(TOP)/3_2_scan_chains.odb))
+$(eval $(call top_stage,3_4_detail_place,flow/top_detail_place.tcl,$(TOP)/3_3_repair_design.odb))
 
-$(TOP)/saltarello_trg_place.png: $(TOP)/3_3_detail_place.odb flow/top_image.tcl
+$(TOP)/saltarello_trg_place.png: $(TOP)/3_4_detail_place.odb flow/top_image.tcl
 	INPUT=$< OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl 2>&1 | tee $(TOP)/logs/image.log
 	test -f $@
 
+# The stages from the clock tree on time the fast corner too
+TOP_FAST_VIEWS := $(TOP_VIEWS)/trg_slice_ff.lib
+
+$(eval $(call top_stage,4_1_cts,flow/top_cts.tcl,$(TOP)/3_4_detail_place.odb,$(TOP_FAST_VIEWS)))
+$(eval $(call top_stage,5_1_global_route,flow/top_global_route.tcl,$(TOP)/4_1_cts.odb,$(TOP_FAST_VIEWS)))
+$(eval $(call top_stage,5_2_detail_route,flow/top_detail_route.tcl,$(TOP)/5_1_global_route.odb))
+$(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_2_detail_route.odb,$(TOP_FAST_VIEWS)))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The record macros have no layout in the kit, so they stay empty cells
+KIT_DIR        := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_EMPTY  ?= fakeram.*
+SLICE_GDS      ?= $(SLICE)/6_final.gds
+TOP_LEFS       := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(KIT_DIR)/lef/fakeram_256x64.lef $(TOP_VIEWS)/trg_slice.lef
+TOP_GDS_INPUTS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                  $(wildcard $(SLICE_GDS))
+
+# LEF paths in the technology file count from the DEF's folder
+$(TOP)/klayout.lyt: $(TOP)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=saltarello_trg \
+	  -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" \
+	  -rd out_file=$@.tmp -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
+	! grep -q "^\[ERROR\]" $(TOP)/logs/6_gds.log
+	mv $@.tmp $@
+
+$(TOP)/saltarello_trg_final.png: $(TOP)/6_final.odb flow/top_image.tcl
+	INPUT=$< OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl 2>&1 | tee $(TOP)/logs/final_image.log
+	test -f $@
+
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_pdn.odb
-top-place:     $(TOP)/3_3_detail_place.odb $(TOP)/saltarello_trg_place.png
-.PHONY: top-synth top-floorplan top-place
+top-place:     $(TOP)/3_4_detail_place.odb $(TOP)/saltarello_trg_place.png
+top-cts:       $(TOP)/4_1_cts.odb
+top-route:     $(TOP)/5_2_detail_route.odb
+top-final:     $(TOP)/6_final.gds $(TOP)/saltarello_trg_final.png
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+
+# Sign-off of the routed top, kept as the run's record
+top-signoff: $(TOP)/6_final.gds
+	$(SIGNOFF) run signoff/saltarello_trg.toml --record
+.PHONY: top-signoff
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# CI does not place the top, so its early sign-off reads the synthesized
+# netlist, with the slices as black boxes that need no views
+ci-top: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/saltarello_trg.toml --early $<
+.PHONY: ci-top
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed top
 # ----------------------------------------------------------------------------
 
-top-early: $(TOP)/3_3_detail_place.odb
+top-early: $(TOP)/3_4_detail_place.odb
 	$(SIGNOFF) run signoff/saltarello_trg.toml --early $<
 .PHONY: top-early
 

@@ -5,12 +5,20 @@
 set design          saltarello_trg
 set macros          {fakeram_256x64}
 set blocks          {trg_slice}
-set clock_port      clk_smp
-set clock_period_ps 941
 set flow_sdc        constraints/saltarello_trg_flow.sdc
 
 # The first flavour gives the flip-flops, ties and clock buffers
 set vts             {L R SL}
+
+# DFFHQx4 has no scan twin, so every register maps to DFFHQN. Scan cells and
+# clock gates come only from the RTL's wrappers or the scan stage.
+set dont_use {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFFHQx4_ASAP7*
+    SDF*
+    ICG*
+}
 
 # Views of the placed slice, written by top_slice_views.tcl, unless make
 # names the provisional ones
@@ -32,7 +40,36 @@ set tap_distance    25
 # Scan
 # ----------------------------------------------------------------------------
 
-# Chains 16 to 18 run on clk_smp and chain 19 on clk_reg. The reset
-# synchronizers have no scan twin with an asynchronous reset.
-set scan_enable     scan_en
-set scan_exempt     {u_reset.*}
+# The reset synchronizers have no scan twin with an asynchronous reset
+set scan_enable      scan_en
+set scan_exempt      {u_reset.*}
+
+# Chains of the top's own flip-flops by clock, ordered in bands across the die
+set scan_chains      {clk_smp {16 17 18} clk_reg {19}}
+set scan_band_height 10.8
+set scan_sync_first  *_sync.first
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Hold is repaired 10 ps beyond the uncertainty: 5 ps that flat timing reads
+# worse than block timing, and 5 ps for the production stepping's margin.
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Signals stay on M1 to M7, since M8 and M9 carry the supply mesh
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set route_adjustment  0.30
+
+set fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

@@ -12,17 +12,32 @@ set_thread_count $::env(NUM_THREADS)
 suppress_message STA 1212
 
 # ----------------------------------------------------------------------------
-# Timing views at the slow corner
+# Timing views
 # ----------------------------------------------------------------------------
 
-foreach lib [kit_cell_libs SS $vts] {
-    read_liberty $lib
+# Stages up to placement time the slow corner alone. The stages from the
+# clock tree on set corners to {ss ff} before sourcing this file, so that
+# hold is repaired at the fast corner too.
+if {![info exists corners]} {
+    set corners {ss}
 }
-foreach macro $macros {
-    read_liberty [kit_macro_lib $macro]
+set corner_args {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach block $blocks {
-    read_liberty $block_views/${block}_ss.lib
+foreach corner $corners {
+    if {[llength $corners] > 1} {
+        set corner_args [list -corner $corner]
+    }
+    foreach lib [kit_cell_libs [string toupper $corner] $vts] {
+        read_liberty {*}$corner_args $lib
+    }
+    foreach macro $macros {
+        read_liberty {*}$corner_args [kit_macro_lib $macro]
+    }
+    foreach block $blocks {
+        read_liberty {*}$corner_args $block_views/${block}_$corner.lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -58,5 +73,6 @@ source $kit_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+set_dont_use $dont_use
 read_constraints $flow_sdc
 check_constraints

@@ -77,6 +77,12 @@ set scan_chains      4
 set scan_enable      scan_en
 set scan_exempt      {}
 
+# Stitching walks bands of 8 rows. A chain never ends on a flop that matches
+# scan_sync_first.
+set scan_band_rows   8
+set scan_sync_first  {*_sync.first}
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -92,4 +98,34 @@ set loop_paths {
     "pairing carry, find-last into the carry" {}                          u_pairing.carry_*
     "pairing carry, carry to the edge time"   u_pairing.carry_*           {}
     "histogram forward"                       u_histogram.*.recent_count* u_histogram.*.recent_count*
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set macro_clock_pins       {rclk wclk}
+
+# Hold is repaired to +15 ps at the fast corner. A later ECO may add 5 ps of
+# hold uncertainty, and flat timing reads hold inside the slice 4 to 6 ps
+# worse than the slice alone.
+set hold_margin      15
+set setup_margin     5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity kept back on each layer by the global router
+set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
+set route_iterations  40
+
+set fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_L
 }

@@ -33,8 +33,8 @@ module trg_compact
   output logic [4:0]                     drop_count
 );
 
-  localparam int LANE_BITS  = POS_BITS - 3;
-  localparam int COUNT_BITS = $clog2(LANES + 1);
+  localparam int LANE_BITS   = POS_BITS - 3;
+  localparam int COUNT_BITS  = $clog2(LANES + 1);
   localparam int SCAN_LEVELS = $clog2(LANES);
 
   // Edge time saturates once an opening crossing has been held this long.
@@ -74,10 +74,12 @@ module trg_compact
   // Slot selection
   // ==========================================================================
 
-  logic [EDGE_SLOTS-1:0]     next_valid;
-  logic [EDGE_SLOTS-1:0]     next_fall;
-  logic [POS_BITS-1:0]       next_open  [EDGE_SLOTS];
-  logic [POS_BITS-1:0]       next_close [EDGE_SLOTS];
+  // Slot s takes the edge with s edges below it, so edges beyond the last
+  // slot find none and are dropped.
+  logic [EDGE_SLOTS-1:0] next_valid;
+  logic [EDGE_SLOTS-1:0] next_fall;
+  logic [POS_BITS-1:0]   next_open  [EDGE_SLOTS];
+  logic [POS_BITS-1:0]   next_close [EDGE_SLOTS];
 
   always_comb begin
     for (int s = 0; s < EDGE_SLOTS; s++) begin
@@ -120,6 +122,8 @@ module trg_compact
   assign only_carried     = edge_carried & (edge_total == COUNT_BITS'(1));
   assign cycles_for_first = edge_carried ? opener_cycles : run_cycles;
 
+  // Cycles from the opening of the last edge to this cycle. Only a lone
+  // edge of the cycle can have opened in an earlier one.
   always_comb begin
     if (!any_edge) begin
       cycles_at_end = run_cycles;

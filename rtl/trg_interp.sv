@@ -4,7 +4,11 @@
 
 module trg_interp
   import trg_pkg::*;
-(
+#(
+  parameter  int GROUP_LANES = 4,
+  localparam int GROUPS      = LANES / GROUP_LANES,
+  localparam int GROUP_BITS  = (GROUP_LANES + 1) * SAMPLE_BITS
+) (
   input  logic                           clk_smp,
   input  logic                           rst,
   input  logic                           scan_en,
@@ -12,9 +16,9 @@ module trg_interp
   input  logic [LANES-1:0]               in_low,
   input  logic [LANES-1:0]               in_high,
   input  logic [LANES-1:0]               in_fall,
-  input  logic [(LANES+1)*SAMPLE_BITS-1:0] in_samples,
-  input  logic [7:0]                     in_level_low,
-  input  logic [7:0]                     in_level_high,
+  input  logic [GROUPS*GROUP_BITS-1:0]   in_samples,
+  input  logic [GROUPS*8-1:0]            in_level_low,
+  input  logic [GROUPS*8-1:0]            in_level_high,
   output logic                           out_restart,
   output logic [LANES-1:0]               out_low,
   output logic [LANES-1:0]               out_high,
@@ -24,7 +28,10 @@ module trg_interp
 );
 
   // One step of the division: the quotient bit above the new remainder. The
-  // remainder never exceeds the divisor, so it stays within eight bits.
+  // remainder never exceeds the divisor, so it stays within eight bits. A
+  // rising crossing right at the later sample has a dividend equal to the
+  // divisor, and every step then subtracts it exactly, which gives the
+  // eighth 7 without a separate limit.
   function automatic logic [SAMPLE_BITS:0] divide_step(
     input logic [SAMPLE_BITS-1:0] remainder,
     input logic [SAMPLE_BITS-1:0] step_divisor
@@ -69,8 +76,13 @@ module trg_interp
   // ==========================================================================
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int GROUP = l / GROUP_LANES;
+    localparam int INDEX = l % GROUP_LANES;
+
     logic [SAMPLE_BITS-1:0] earlier;
     logic [SAMPLE_BITS-1:0] later;
+    logic [7:0]             level_low;
+    logic [7:0]             level_high;
     logic [SAMPLE_BITS-1:0] lane_divisor;
     logic [SAMPLE_BITS-1:0] dividend_low;
     logic [SAMPLE_BITS-1:0] dividend_high;
@@ -92,18 +104,20 @@ module trg_interp
 
     // Stage 4: operands, taken in the direction of the lane so that both are
     // positive, and the first quotient bit
-    assign earlier = in_samples[l*SAMPLE_BITS +: SAMPLE_BITS];
-    assign later   = in_samples[(l+1)*SAMPLE_BITS +: SAMPLE_BITS];
+    assign earlier    = in_samples[GROUP*GROUP_BITS + INDEX*SAMPLE_BITS +: SAMPLE_BITS];
+    assign later      = in_samples[GROUP*GROUP_BITS + (INDEX+1)*SAMPLE_BITS +: SAMPLE_BITS];
+    assign level_low  = in_level_low[GROUP*8 +: 8];
+    assign level_high = in_level_high[GROUP*8 +: 8];
 
     always_comb begin
       if (in_fall[l]) begin
         lane_divisor  = earlier - later;
-        dividend_low  = earlier - in_level_low;
-        dividend_high = earlier - in_level_high;
+        dividend_low  = earlier - level_low;
+        dividend_high = earlier - level_high;
       end else begin
         lane_divisor  = later - earlier;
-        dividend_low  = in_level_low - earlier;
-        dividend_high = in_level_high - earlier;
+        dividend_low  = level_low - earlier;
+        dividend_high = level_high - earlier;
       end
     end
 

@@ -4,21 +4,25 @@
 
 module trg_level
   import trg_pkg::*;
-(
-  input  logic                           clk_smp,
-  input  logic                           rst,
-  input  logic                           scan_en,
-  input  logic                           smp_valid,
-  input  logic [LANES*SAMPLE_BITS-1:0]   smp_data,
-  input  logic [7:0]                     level_low,
-  input  logic [7:0]                     level_high,
-  output logic                           cross_restart,
-  output logic [LANES-1:0]               cross_low,
-  output logic [LANES-1:0]               cross_high,
-  output logic [LANES-1:0]               cross_fall,
-  output logic [(LANES+1)*SAMPLE_BITS-1:0] cross_samples,
-  output logic [7:0]                     cross_level_low,
-  output logic [7:0]                     cross_level_high
+#(
+  parameter  int GROUP_LANES = 4,
+  localparam int GROUPS      = LANES / GROUP_LANES,
+  localparam int GROUP_BITS  = (GROUP_LANES + 1) * SAMPLE_BITS
+) (
+  input  logic                         clk_smp,
+  input  logic                         rst,
+  input  logic                         scan_en,
+  input  logic                         smp_valid,
+  input  logic [LANES*SAMPLE_BITS-1:0] smp_data,
+  input  logic [7:0]                   level_low,
+  input  logic [7:0]                   level_high,
+  output logic                         cross_restart,
+  output logic [LANES-1:0]             cross_low,
+  output logic [LANES-1:0]             cross_high,
+  output logic [LANES-1:0]             cross_fall,
+  output logic [GROUPS*GROUP_BITS-1:0] cross_samples,
+  output logic [GROUPS*8-1:0]          cross_level_low,
+  output logic [GROUPS*8-1:0]          cross_level_high
 );
 
   // ==========================================================================
@@ -105,8 +109,6 @@ module trg_level
   // Stage 3 registers
   // ==========================================================================
 
-  logic samples_clk;
-
   always_ff @(posedge clk_smp) begin
     if (rst) begin
       cross_restart <= 1'b0;
@@ -119,21 +121,36 @@ module trg_level
     end
   end
 
-  // The samples and levels are clocked only in cycles with a crossing.
-  clock_gate u_samples_gate (
-    .clk       (clk_smp),
-    .enable    (|{lane_low, lane_high}),
-    .scan_en   (scan_en),
-    .gated_clk (samples_clk)
-  );
+  // Each group of lanes keeps its own samples, one beyond its last lane, and
+  // its own copy of the levels. A group is clocked only when one of its lanes
+  // crosses a level, and the copies keep the fanout of the levels local.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                   group_clk;
+    logic [GROUP_LANES-1:0] fall_q;
+    logic [GROUP_BITS-1:0]  samples_q;
+    logic [7:0]             low_q;
+    logic [7:0]             high_q;
 
-  always_ff @(posedge samples_clk) begin
-    cross_fall       <= lane_fall;
-    cross_level_low  <= level_low;
-    cross_level_high <= level_high;
-    for (int i = 0; i <= LANES; i++) begin
-      cross_samples[i*SAMPLE_BITS +: SAMPLE_BITS] <= sample[i];
+    clock_gate u_group_gate (
+      .clk       (clk_smp),
+      .enable    (|{lane_low[g*GROUP_LANES +: GROUP_LANES], lane_high[g*GROUP_LANES +: GROUP_LANES]}),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      fall_q <= lane_fall[g*GROUP_LANES +: GROUP_LANES];
+      low_q  <= level_low;
+      high_q <= level_high;
+      for (int i = 0; i <= GROUP_LANES; i++) begin
+        samples_q[i*SAMPLE_BITS +: SAMPLE_BITS] <= sample[g*GROUP_LANES + i];
+      end
     end
+
+    assign cross_fall[g*GROUP_LANES +: GROUP_LANES]  = fall_q;
+    assign cross_samples[g*GROUP_BITS +: GROUP_BITS] = samples_q;
+    assign cross_level_low[g*8 +: 8]                 = low_q;
+    assign cross_level_high[g*8 +: 8]                = high_q;
   end
 
 endmodule

@@ -33,8 +33,10 @@ module trg_pairing
   // Crossings of each lane
   // ==========================================================================
 
-  // A rising lane crosses low then high, a falling lane high then low. The
-  // first crossing of a lane opens an edge and the second closes it.
+  // A rising lane crosses low then high and a falling lane high then low, so
+  // the first level crossed in the direction of the lane opens an edge and
+  // the second closes it. A lane that ends on a closing crossing leaves
+  // nothing open for the lanes after it.
   logic [LANES-1:0]    opener;
   logic [LANES-1:0]    closer;
   logic [2:0]          opener_eighth [LANES];
@@ -111,6 +113,10 @@ module trg_pairing
   logic                last_fall;
   logic [POS_BITS-1:0] last_pos;
 
+  // A restart marks the first valid cycle after an invalid one, a reset or a
+  // change of levels, and drops the carried crossing. The age counts the
+  // cycles since the carried crossing up to 1023. The edge time saturates
+  // from 511, but the run length of the next edge needs the age exact to 513.
   assign carry_live = carry_open & ~in_restart;
   assign last_found = scan_found[SCAN_LEVELS][LANES-1];
   assign last_open  = scan_open[SCAN_LEVELS][LANES-1];
@@ -141,8 +147,10 @@ module trg_pairing
   // Edges
   // ==========================================================================
 
-  // A closer that is first in its lane takes the last crossing before the
-  // lane, or the carried one when this cycle has none.
+  // A closing crossing makes an edge when the crossing just before it opens
+  // in the same direction. Within a lane that is the lane's own opener,
+  // otherwise the last crossing of the lanes below, or the carried one when
+  // this cycle has none before it.
   logic [LANES-1:0]    edge_found;
   logic [LANES-1:0]    edge_from_carry;
   logic [POS_BITS-1:0] edge_open [LANES];

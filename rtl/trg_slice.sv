@@ -24,10 +24,13 @@ module trg_slice
   output logic [SLICE_SCAN_CHAINS-1:0]     scan_out
 );
 
-  localparam int AGE_BITS = 10;
+  localparam int AGE_BITS    = 10;
+  localparam int GROUP_LANES = 4;
+  localparam int GROUPS      = LANES / GROUP_LANES;
+  localparam int GROUP_BITS  = (GROUP_LANES + 1) * SAMPLE_BITS;
 
-  // Scan chains are stitched after placement.
-  assign scan_out = scan_in;
+  // Scan chains are stitched after placement, which drives these ports
+  assign scan_out = '0;
 
   // ==========================================================================
   // Reset distribution
@@ -201,21 +204,23 @@ module trg_slice
   logic [LANES-1:0]               stage3_low;
   logic [LANES-1:0]               stage3_high;
   logic [LANES-1:0]               stage3_fall;
-  logic [(LANES+1)*SAMPLE_BITS-1:0] stage3_samples;
-  logic [7:0]                     stage3_level_low;
-  logic [7:0]                     stage3_level_high;
+  logic [GROUPS*GROUP_BITS-1:0]   stage3_samples;
+  logic [GROUPS*8-1:0]            stage3_level_low;
+  logic [GROUPS*8-1:0]            stage3_level_high;
 
-  trg_level u_level (
-    .clk_smp       (clk_smp),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .smp_valid     (stage2_valid),
-    .smp_data      (stage2_data),
-    .level_low     (level_low),
-    .level_high    (level_high),
-    .cross_restart (stage3_restart),
-    .cross_low     (stage3_low),
-    .cross_high    (stage3_high),
+  trg_level #(
+    .GROUP_LANES (GROUP_LANES)
+  ) u_level (
+    .clk_smp          (clk_smp),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .smp_valid        (stage2_valid),
+    .smp_data         (stage2_data),
+    .level_low        (level_low),
+    .level_high       (level_high),
+    .cross_restart    (stage3_restart),
+    .cross_low        (stage3_low),
+    .cross_high       (stage3_high),
     .cross_fall       (stage3_fall),
     .cross_samples    (stage3_samples),
     .cross_level_low  (stage3_level_low),
@@ -233,7 +238,9 @@ module trg_slice
   logic [3*LANES-1:0]             stage5_eighth_low;
   logic [3*LANES-1:0]             stage5_eighth_high;
 
-  trg_interp u_interp (
+  trg_interp #(
+    .GROUP_LANES (GROUP_LANES)
+  ) u_interp (
     .clk_smp       (clk_smp),
     .rst           (rst),
     .scan_en       (scan_en),

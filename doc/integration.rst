@@ -1,0 +1,173 @@
+..
+   ============================================================================
+   integration.rst : chip integration of the trigger block
+   ============================================================================
+
+=====================================
+Saltarello-TRG Integration Notes
+=====================================
+
+1 Design
+========
+
+Saltarello-TRG is the slew-rate trigger of a four-channel serial-data
+oscilloscope, hardened as the block ``saltarello_trg`` in ASAP7. It holds four
+placements of the channel slice ``trg_slice``, the cross-channel trigger, a
+512-record buffer and a register port. It is delivered as a hard macro with
+its own clock trees and power grid. Its ports, registers and formats are given
+in the Saltarello-TRG Interface, and its function, floorplan and budgets in
+the Saltarello-TRG Specification.
+
+2 Views and files
+=================
+
+The block is handed over in the views below. The constraints are kept in the
+repository, and the other views are built by make under ``build/``.
+
+.. table:: Hand-off views
+
+   ================ ================================= =============================
+   View             Corners or modes                  File or state
+   ================ ================================= =============================
+   GDS              \-                                after routing
+   LEF abstract     \-                                after routing
+   Liberty          SS 0.63 V 100 C, TT, FF           after routing
+   Netlist          \-                                after routing
+   SPEF             slow (max RC), fast (min RC),     after routing
+                    typical
+   SDC              ``func``                          ``constraints/saltarello_trg.sdc``
+   SDC              ``shift``                         ``constraints/saltarello_trg_shift.sdc``
+   ================ ================================= =============================
+
+The Liberty views are to be written one corner at a time from the routed
+database with extracted parasitics, so that each view carries its own
+corner's clock to output times. The flow SDC
+``constraints/saltarello_trg_flow.sdc`` leaves ``scan_en`` free and serves the
+block's own flow only.
+
+3 Clocks and resets
+===================
+
+The chip must provide the two clocks and two resets below. The clocks are
+asynchronous to each other.
+
+.. table:: Clocks and resets
+
+   ============== ======== =========================================================
+   Port           Edge     Requirement
+   ============== ======== =========================================================
+   ``clk_smp``    south    0.941 ns (1.0625 GHz) in operation, 10 ns in scan shift
+   ``clk_reg``    east     5.0 ns (200 MHz) in operation, 10 ns in scan shift
+   ``rst_smp_n``  south    active low, asserted and released at any time, held low
+                           for at least 20 ns with both clocks running
+   ``rst_reg_n``  east     as ``rst_smp_n``
+   ============== ======== =========================================================
+
+Each reset is synchronized inside the block, and no order between the two
+resets is required. After ``rst_smp_n`` rises, the block takes its first
+samples and register request at the seventh ``clk_smp`` edge (Saltarello-TRG
+Specification, section 3.2). Samples offered before then are not taken, and
+STAMP counts from that cycle.
+
+4 Port budgets
+==============
+
+Every budget below counts from the mean clock arrival at the block's
+registers, not from the clock port. The neighbouring block must add the
+block's insertion delay for each corner, given in the Saltarello-TRG
+Specification, section 10.1, to place its own launch and capture edges. The
+budget is the delay outside the block, and the block meets its paths in the
+rest of the period less 28 ps of setup uncertainty. Every minimum delay is 0.
+
+.. table:: Top-level port budgets
+
+   ========================================== =========== =========== ===========
+   Ports                                      Clock       Input delay Output
+                                                                      delay
+   ========================================== =========== =========== ===========
+   ``smp_valid``, ``smp_data``                ``clk_smp`` 376 ps      \-
+   ``trg_arm``, ``trg_holdoff``               ``clk_smp`` 612 ps      \-
+   ``trg_rec_valid``, ``trg_rec_data``        ``clk_smp`` \-          612 ps
+   ``reg_req``, ``reg_we``, ``reg_addr``,     ``clk_reg`` 2.5 ns      \-
+   ``reg_wdata``
+   ``reg_ack``, ``reg_rdata``                 ``clk_reg`` \-          2.5 ns
+   ``scan_en``, ``scan_in``, ``scan_out``     see section 7
+   ========================================== =========== =========== ===========
+
+The budgets are timed with a BUFx2_ASAP7_75t_L driving each input and a load
+of 4 fF on each output. The functional ports keep these budgets in shift mode.
+Both reset inputs are bounded to 941 ps from the port to the synchronizers and
+have no hold relation.
+
+5 Pin edges
+===========
+
+Each interface has its own edge, as the Saltarello-TRG Specification, section
+8.3, gives in full. The sample bus enters at the south edge in channel order
+from west to east, each bit straight under the slice pin that it feeds, with
+``clk_smp`` and ``rst_smp_n`` in the channel at the centre. The trigger
+interface leaves at the middle of the north edge, towards the acquisition
+memory controller. The register port, ``clk_reg`` and ``rst_reg_n`` are on
+the east edge, and the scan ports on the west edge. Pins on the south and
+north edges are on M5, and pins on the east and west edges on M4. The block
+uses M1 to M7 for signals and M8 and M9 for power, so no chip signal may
+cross it.
+
+6 Power
+=======
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps, 1.6 um wide on a pitch of 8.64 um. The chip must feed them at the pads
+of the Saltarello-TRG Specification, section 9.2 (16 um, 7 x 4 for each rail
+on a pitch of 47.0 um by 40.6 um), whose points are listed in
+``signoff/saltarello_trg.feeds.toml``. The block's static drop of 3% per rail
+counts from those points, so the drop of the chip's grid ahead of them is
+outside the block's budget. The drop is computed with 2 mW for each
+``fakeregfile_128x64`` macro and 3 mW for each ``fakeram_256x64`` macro.
+
+7 Scan and test mode
+====================
+
+The block has 20 scan chains with their own ports, as the table below gives.
+Every flip-flop is on a chain except the eight flip-flops of the reset
+synchronizers.
+
+.. table:: Scan chains
+
+   ========== =========== ================================ ================
+   Chains     Clock       Registers                        Budget (func,
+                                                           shift)
+   ========== =========== ================================ ================
+   0 to 15    ``clk_smp`` slice c holds chains 4c to 4c+3  376 ps, 2.0 ns
+   16 to 18   ``clk_smp`` top level, sample domain         376 ps, 2.0 ns
+   19         ``clk_reg`` top level, register side         376 ps, 2.0 ns
+   ========== =========== ================================ ================
+
+``scan_en`` must be 0 in operation. In shift mode it is 1 and both clocks run
+at 10 ns. ``scan_en`` drives the test enable of every clock gate, so every
+register shifts, and it holds the macros' read and write enables off, so the
+histogram and record memories keep their contents through shift. The reset
+synchronizers are not on a chain, so both resets should be held high through
+shift and capture.
+
+``scan_en`` enters at the south end of the west edge with ``scan_in[15:0]``,
+level with the slices' scan inputs, and ``scan_in[19:16]`` and ``scan_out``
+lie level with the north strip, where the slices' chains end.
+
+8 Not yet delivered
+===================
+
+The block has been synthesized and placed at both levels. Clock trees,
+routing and sign-off are in progress, so the following are not yet
+delivered:
+
+- GDS, LEF abstract, Liberty, netlist and SPEF of the routed block, and the
+  make target that writes them
+- the insertion delay for each corner (Saltarello-TRG Specification,
+  section 10.1)
+- the measured static drop at the feed points
+- the order and length of the scan chains after stitching
+- the views of the production stepping, after its ECO
+
+Timing that rests on the macros' typical-only views is an estimate until the
+macros have views for each corner.

@@ -1,0 +1,58 @@
+# ============================================================================
+# global_route.tcl : global route, repair on routed parasitics
+# ============================================================================
+
+set stage_corners {ss ff}
+set ::clock_tree_built 1
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+
+set congestion $::env(REPORT_DIR)/5_1_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose
+
+estimate_parasitics -global_routing
+puts "==== after global route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "==== after repair"
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+check_constraints
+check_supply_pins
+check_macros
+
+write_db $::env(OUT)

@@ -1,0 +1,94 @@
+# ============================================================================
+# flat_timing.tcl : setup and hold across both levels
+# ============================================================================
+
+source flow/kit.tcl
+suppress_msg 1212
+
+set corner $::env(CORNER)
+set design $::env(DESIGN)
+
+foreach file [concat $::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $::env(SDC)] {
+    if {![file exists $file]} {
+        puts "flat_timing: FAIL, no file $file"
+        exit 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Views, netlists and parasitics
+# ----------------------------------------------------------------------------
+
+# No view of the block is read: its instances link to its own netlist
+foreach lib [kit_cell_libs $corner {L R SL}] {
+    read_liberty $lib
+}
+foreach macro $::env(MACROS) {
+    read_liberty [kit_macro_lib $macro]
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $design
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+read_spef $::env(TOP_SPEF)
+set instances $::env(BLOCK_INSTANCES)
+foreach instance $instances {
+    if {[get_cells -quiet $instance] eq ""} {
+        puts "flat_timing: FAIL, no instance $instance"
+        exit 1
+    }
+    read_spef -path $instance $::env(BLOCK_SPEF)
+}
+
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "flat_timing: FAIL, unreadable annotation report: $annotation"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns  [total_negative_slack -min]
+
+puts "Flat timing of $design with [llength $instances] blocks, corner $corner, [file tail $::env(SDC)]"
+puts "Netlists: $::env(NETLISTS)"
+puts "Parasitics: $::env(TOP_SPEF), $::env(BLOCK_SPEF) at $instances"
+puts [format "%-8s %12s %12s" Check "WNS (ps)" "TNS (ps)"]
+puts [format "%-8s %12.1f %12.1f" setup $setup $setup_tns]
+puts [format "%-8s %12.1f %12.1f" hold $hold $hold_tns]
+puts ""
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
+
+set failures {}
+if {$missing || $partial} {
+    lappend failures "$missing drivers without parasitics and $partial partly without"
+}
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+    lappend failures "no constrained path"
+} else {
+    if {$setup < 0} {
+        lappend failures [format "setup WNS %.1f ps" $setup]
+    }
+    if {$hold < 0} {
+        lappend failures [format "hold WNS %.1f ps" $hold]
+    }
+}
+if {[llength $failures]} {
+    puts "flat_timing: FAIL, [join $failures {, }]"
+    exit 1
+}
+puts [format "flat_timing: PASS, setup %.1f ps, hold %.1f ps" $setup $hold]
