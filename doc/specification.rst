@@ -118,6 +118,11 @@ If the synchronizer misses edge 1, every event moves one edge later. The
 ingress row and the bus master enter reset first and leave it last, so no
 sample or register access reaches a unit that is still in reset.
 
+Inside the slice, ``rst_smp`` passes a boundary register and one distribution
+register before it reaches the units. The slice first accepts ``smp_valid``
+and ``cfg_req`` in the second cycle after ``rst_smp`` is first low (the cycle
+that ends at edge 6), and the top holds both inputs low until then.
+
 In the register domain, ``reg_rst`` is released at the third ``clk_reg`` edge
 after ``rst_reg_n`` rises, and a request held on ``reg_req`` can be taken at
 the fourth.
@@ -191,10 +196,10 @@ crossing of V lies between samples a (earlier) and b when a < V <= b, and a
 falling crossing when a >= V > b.
 
 Lane 0 has no previous sample, and therefore no crossing, in the first valid
-cycle after an invalid cycle (``smp_valid`` low), after reset, and in a cycle
-in which either level in use differs from the last cycle's. The levels travel
-with their samples through the pipeline, so that every comparison and
-interpolation of one cycle uses the same pair.
+cycle after an invalid cycle (``smp_valid`` low) or after reset, and in a
+valid cycle in which either level in use differs from those of the last valid
+cycle. The levels travel with their samples through the pipeline, so that
+every comparison and interpolation of one cycle uses the same pair.
 
 4.2 Interpolator
 ----------------
@@ -218,35 +223,49 @@ crossing is then cleared, so the next crossing has none before it. A runt
 (a low crossing followed by a low crossing) and a dip (a high crossing
 followed by a high crossing) make no edge.
 
-The last crossing is carried across lanes and cycles. An invalid cycle or a
-change of the levels in use clears it and marks the run length unknown.
+The last crossing is carried across lanes and cycles. The first valid cycle
+after an invalid cycle or after reset, and a valid cycle whose levels in use
+differ from those of the last valid cycle (section 4.1), drop the carried
+crossing and mark the run length unknown.
 
 The edge time is the close time minus the open time, in eighths of a sample,
 saturating at 65,535. An opening crossing that has been held for 511 cycles or
-more gives a saturated edge time.
+more gives an edge time of 65,535.
 
 The run length of an edge is the time from the opening crossing of the
 previous edge to the opening crossing of this edge, saturating at 65,535. The
-previous edge counts even when it was dropped for want of a slot. The first
+previous edge counts even when it was dropped for want of a slot. The run
+length is exact up to 65,535 also when the previous edge's opening crossing
+was held for many cycles before its edge closed. The counters of cycles since
+the carried crossing and since the last edge opened stop at 1023. The first
 edge after an unknown run is measured and counted, but is not checked.
 
 The low level in use may lie above the high level, from LEVELS or from
-FRACTIONS with FL above FH. A transition that then crosses both levels
-between the same two samples makes an edge whose closing crossing is not
-later than its opening one. Its time is zero or negative and reads as 0, so
-the edge is too fast for every window whose minimum is above 0. A transition
-whose two crossings lie between different pairs of samples makes no edge,
-because each of its crossings follows a crossing of the other direction.
+FRACTIONS with FL above FH. The order rules within a lane still apply, so a
+transition that then crosses both levels between the same two samples makes
+an edge whose closing crossing is not later than its opening one. Its edge
+time is 0, and the edge is too fast for every window whose minimum is
+above 0. A transition whose two crossings lie between different pairs of
+samples makes no edge, because each of its crossings follows a crossing of
+the other direction.
 
 4.4 Classifier
 --------------
 
 The edges of a cycle are compacted, in time order, into ``EDGE_SLOTS`` (8)
 slots. An edge that finds every slot taken is counted in DROPPED and is not
-checked. Each slotted edge is counted in EDGES and classified as 4d + r
-(section 4 of the Saltarello-TRG Interface). A checked edge whose time is
-below WINDOW_k minimum is too fast, and one above its maximum is too slow.
-Each violation is counted in VIOLATIONS and leaves the slice in its slot.
+checked. Each slotted edge is counted in EDGES, checked or not, and
+classified as 4d + r (section 4 of the Saltarello-TRG Interface). The
+run-length bin r is 3 if the run length is at or above RUN_LIMIT_3, else 2 if
+it is at or above RUN_LIMIT_2, else 1 if it is at or above RUN_LIMIT_1, and 0
+otherwise.
+
+A checked edge whose time is below WINDOW_k minimum is too fast, and one
+above its maximum is too slow. An edge that is both, which needs a minimum
+above the maximum, is reported as too slow (``evt_slow`` = 1). Each violation
+is counted in VIOLATIONS and leaves the slice in its slot. The ``evt_pos``,
+``evt_class`` and ``evt_slow`` fields of a slot are undefined while its
+``evt_valid`` bit is 0.
 
 Eight slots cover 8.5 Gb/s NRZ (two samples per bit) with the crossings
 aligned to the sample grid. A cycle can hold up to 16 edges, one per lane,
@@ -372,10 +391,18 @@ Saltarello-TRG Interface, section 6.3, and keeps the counters. A bin read is
 passed to its histogram, which answers in the read slot described in
 section 4.5.
 
-``cfg_rdata`` is 0 whenever ``cfg_ack`` is low. The increments of EDGES,
-DROPPED and VIOLATIONS are registered once before they are added, so a
-clearing write loses the increment registered in the cycle before it. Each of
-the 15 configuration words (CTRL, LEVELS, FRACTIONS, MODE_MIN, AGING,
+The register block's read data is 0 whenever its acknowledge is low. The
+slice's ``cfg_rdata`` output register captures that read data in every cycle
+in which the acknowledge is high, so it holds the last captured value after
+``cfg_ack`` falls, and it has no reset.
+
+The EDGES and DROPPED increments of a cycle are formed one cycle after
+stage 7 (section 6), and the VIOLATIONS increment one cycle after the
+boundary output register. Each increment is registered once more before it is
+added, so a clearing write loses the increment registered in the cycle before
+it.
+
+Each of the 15 configuration words (CTRL, LEVELS, FRACTIONS, MODE_MIN, AGING,
 RUN_LIMITS_A, RUN_LIMITS_B and WINDOW_0 to WINDOW_7) has its own clock gate,
 enabled by its write strobe or by reset.
 
@@ -470,18 +497,37 @@ The sample bus to trigger record latency is 13 cycles, against a limit of 15.
    ===== ===== ======================================================
    1     top   ingress register
    2     slice boundary input register
-   3     slice level comparison and crossing flags
-   4     slice interpolation, first quotient bit
-   5     slice interpolation, last two bits and crossing position
-   6     slice pairing, carry and edge time
-   7     slice compaction into slots and run length
-   8     slice class and window check
-   9     slice list of violations, boundary output register
+   3     slice level comparison and crossing flags, samples and levels
+               registered once for each group of 4 lanes
+   4     slice interpolation operands and first quotient bit
+   5     slice last two quotient bits and crossing position
+   6     slice pairing, carried crossing and edge close
+   7     slice compaction into slots, run-length history
+   8     slice run length, edge time and class, edge time compared
+               with all eight windows (window registers read)
+   9     slice result for the edge's class, boundary output register
    10    top   channel event register beside the trigger
    11    top   A and B conditions, channel activity, ordering by position
    12    top   trigger decision (arm, holdoff, Boolean or A-then-B)
    13    top   record output register driving ``trg_rec_*``
    ===== ===== ======================================================
+
+The slice datapath has 73 clock gates, as the table below gives. Each gate is
+enabled only when its registers take new data, so the positions, classes and
+operands behind a closed gate keep stale values.
+
+.. table:: Clock gates of the slice datapath
+
+   ====== =============================================== =====
+   Stage  Gated registers                                 Gates
+   ====== =============================================== =====
+   2      samples, ``cfg`` request fields                 2
+   3      previous sample and levels of the last valid    5
+          cycle, samples and levels of each lane group
+   4 to 6 per lane and stage                              48
+   7, 8   per slot and stage                              16
+   9      event fields, ``cfg_rdata``                     2
+   ====== =============================================== =====
 
 7 Size
 ======
@@ -489,23 +535,33 @@ The sample bus to trigger record latency is 13 cycles, against a limit of 15.
 7.1 Channel slice
 -----------------
 
-The table below compares the first slice synthesis with the planned cells by
-unit. Flip-flops are included in the cells.
+The table below compares two syntheses with the planned cells by unit. The
+first slice synthesis is the flow's own synthesis of the whole slice, and its
+flip-flops are given beside it. The unit synthesis of the slice datapath
+synthesizes each datapath unit of the current RTL with the flow's hierarchy
+settings, and gives the clock gates of each unit after its other cells.
+Flip-flops are included in the cells.
 
 .. table:: Cells of the slice by unit
 
-   ===================================== ======= ====================== ===========
-   Unit                                  Planned First slice synthesis  Flip-flops
-   ===================================== ======= ====================== ===========
-   Level                                 1,500   1,428                  298
-   Interpolator                          6,000   9,651                  610
-   Pairing                               4,000   1,812                  224
-   Classifier (compaction, check)        7,500   7,249                  436
-   Histogram                             2,500   4,670                  598
-   Registers                             2,500   2,580                  547
-   Boundary registers, clock gates       \-      674                    308
-   Total                                 24,000  28,064                 3,021
-   ===================================== ======= ====================== ===========
+   ===================================== ======= =========== =========== ==============
+   Unit                                  Planned First slice Flip-flops  Unit synthesis
+                                                 synthesis               of the slice
+                                                                         datapath
+   ===================================== ======= =========== =========== ==============
+   Level                                 1,500   1,428       298         1,164 + 5
+   Interpolator                          6,000   9,651       610         6,982 + 32
+   Pairing                               4,000   1,812       224         1,584 + 16
+   Classifier (compaction, check)        7,500   7,249       436         5,687 + 16
+   Histogram                             2,500   4,670       598         not run
+   Registers                             2,500   2,580       547         not run
+   Boundary registers, clock gates       \-      674         308         653 + 4
+   Total                                 24,000  28,064      3,021       16,070 + 73
+   ===================================== ======= =========== =========== ==============
+
+In the unit synthesis the compaction unit (``trg_compact``) takes 1,897 cells
+and 8 clock gates, and the check (``trg_classifier``) 3,790 cells and 8 clock
+gates. Its total covers the datapath units and the slice's own logic only.
 
 The first slice placement holds 29,050 standard cells, 99.3% of them LVT, with
 1,384 taps and end caps.
