@@ -316,7 +316,8 @@ of FRACTIONS. Otherwise the levels in use are those of LEVELS.
 The start lane comes from a 16-bit Galois LFSR with the taps 0xB400
 (x^16 + x^14 + x^13 + x^11 + 1). It is loaded with 0xACE1 at reset, advances
 every cycle, valid or not, and gives the start lane in its bits 3:0. CLEAR
-does not change it.
+does not change it. The samples of STAMP cycle s meet the LFSR value reached
+after s + 3 steps from the seed.
 
 4.5.2 Update pipeline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +363,8 @@ Reset or CLEAR cancels every operation in flight and starts the zeroing walk.
 STATUS[17] is high during reset and for 132 cycles after it, and for 132
 cycles from the second cycle after a CLEAR write is executed. CLEAR also sets
 the mid level to 128, restarts the window of 4096 cycles, and sets AUTO in use
-to 0, so the levels in use return to those of LEVELS.
+to 0, so the levels in use return to those of LEVELS. After a sample reset,
+the first sample that the histograms count is that of STAMP cycle 128.
 
 4.5.5 Mid level and levels in use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

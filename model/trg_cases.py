@@ -10,18 +10,20 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from trg_model import (  # noqa: E402
-    CHANNELS, LANES, MAX32, Chip, slice_base, SLICE_RW, TOP_RW, ID_VALUE,
+    CHANNELS, LANES, EDGE_SLOTS, MAX32, LFSR_SEED, Chip, lfsr_step, slice_base,
+    SLICE_RW, TOP_RW, ID_VALUE,
     TRG_CTRL, TRG_TABLE, TRG_ACTIVE, TRG_A_SEL, TRG_B_SEL, TRG_AB_WIN,
     TRG_HOLDOFF, STAMP_LO, REC_COUNT, REC_LOST, REC_LO, REC_HI,
     TRG_COUNT, CTRL, CLEAR, LEVELS, AGING,
     RUN_LIMITS_A, RUN_LIMITS_B, WINDOW_0, STATUS, MODES, BASE_COUNT,
     TOP_COUNT, EDGES, DROPPED, VIOLATIONS, TOP_BIN_0, BASE_BIN_0)
 
-HERE         = os.path.dirname(os.path.abspath(__file__))
-CASES        = os.path.join(HERE, '..', 'tests', 'cases')
-COMMAND      = 'python3 model/trg_cases.py'
-LATENCY      = 13
-ACCEPT_AHEAD = 11
+HERE          = os.path.dirname(os.path.abspath(__file__))
+CASES         = os.path.join(HERE, '..', 'tests', 'cases')
+COMMAND       = 'python3 model/trg_cases.py'
+LATENCY       = 13
+ACCEPT_AHEAD  = 11
+SMP_PERIOD_PS = 941
 
 # ----------------------------------------------------------------------------
 # Command codes, shared with tb/saltarello_trg_tb.sv
@@ -60,16 +62,16 @@ END_FLAG   = 4
 
 # Every test is run under each of these variants of what the documents leave
 # open: stall length, the stall cycle in which its writes land, the delay of a
-# write in traffic, walk length, histogram window phase and lane choice. Every
-# expected value written out must be the same under all of them.
+# write in traffic, walk length, histogram window phase and start lane phase.
+# Every expected value written out must be the same under all of them.
 VARIANTS = [
-    dict(stall=40, apply=26, delay=-6, walk_cycles=130, window_phase=0, lane_seed=1),
-    dict(stall=333, apply=200, delay=150, walk_cycles=134, window_phase=2500, lane_seed=2),
-    dict(stall=97, apply=31, delay=40, walk_cycles=131, window_phase=1234, lane_seed=3),
-    dict(stall=61, apply=40, delay=10, walk_cycles=132, window_phase=600, lane_seed=4),
-    dict(stall=150, apply=90, delay=90, walk_cycles=130, window_phase=1900, lane_seed=5),
-    dict(stall=45, apply=30, delay=0, walk_cycles=133, window_phase=3100, lane_seed=6),
-    dict(stall=210, apply=60, delay=120, walk_cycles=130, window_phase=3700, lane_seed=7),
+    dict(stall=40, apply=26, delay=-6, walk_cycles=130, window_phase=0, lane_phase=0),
+    dict(stall=333, apply=200, delay=150, walk_cycles=134, window_phase=2500, lane_phase=20011),
+    dict(stall=97, apply=31, delay=40, walk_cycles=131, window_phase=1234, lane_phase=7919),
+    dict(stall=61, apply=40, delay=10, walk_cycles=132, window_phase=600, lane_phase=40503),
+    dict(stall=150, apply=90, delay=90, walk_cycles=130, window_phase=1900, lane_phase=3331),
+    dict(stall=45, apply=30, delay=0, walk_cycles=133, window_phase=3100, lane_phase=61001),
+    dict(stall=210, apply=60, delay=120, walk_cycles=130, window_phase=3700, lane_phase=12345),
 ]
 
 
@@ -307,7 +309,10 @@ class Runner:
         self.blind = False
         self.tainted = set()
 
-    def sample_reset(self, index, traffic):
+    def sample_reset(self, index, traffic, length_ps=None):
+        """A sample reset before cycle index. With length_ps the reset is
+        asserted at the edge that takes this cycle's samples, so the histograms
+        restart at a known cycle."""
         self.chip = Chip(self.variant)
         self.result.epoch += 1
         for record in self.result.records:
@@ -318,7 +323,13 @@ class Runner:
             for channel in range(CHANNELS):
                 for offset in COUNTER_OFFSETS:
                     self.tainted.add(reg(channel, offset))
-                self.tainted.add(('histogram', channel))
+                if length_ps is None:
+                    self.tainted.add(('histogram', channel))
+                else:
+                    if length_ps % SMP_PERIOD_PS == 0:
+                        raise CaseError('a sample reset that ends on a clock edge')
+                    edges = length_ps // SMP_PERIOD_PS + 1
+                    self.chip.slices[channel].restart(edges)
 
     def check_taint(self, address):
         if address in self.tainted:
@@ -345,7 +356,7 @@ class Runner:
             value &= op[2]
         self.result.values[id(op)] = value
 
-    def apply(self, op, index, traffic):
+    def apply(self, op, index, traffic, first=False):
         kind = op[0]
         values = self.result.values
         if kind == 'write':
@@ -358,6 +369,10 @@ class Runner:
             if op[1] in (REC_LO, REC_HI):
                 raise CaseError('record reads need read_rec')
             self.check_taint(op[1] & 0xFFFC)
+            value = self.chip.read(op[1])
+            if not op[2] <= value <= op[3]:
+                raise CaseError('read of %#x gives %d, outside %d to %d'
+                                % (op[1], value, op[2], op[3]))
         elif kind == 'read_rec':
             low = self.chip.read(REC_LO)
             self.chip.read(REC_HI)
@@ -369,7 +384,8 @@ class Runner:
             self.chip.read(STAMP_LO)
         elif kind == 'reset':
             if op[1] & 1:
-                self.sample_reset(index, traffic)
+                on_edge = first and op[4] >= 0
+                self.sample_reset(index, traffic, op[2] if on_edge else None)
         elif kind == 'xfer_reset':
             if op[1] & 1:
                 self.sample_reset(index, traffic)
@@ -427,7 +443,7 @@ def run(scenario, variant):
                 runner.blind = False
                 continue
             waits = walking_slices(runner.chip, op)
-            while any(runner.chip.slices[c].walk for c in waits):
+            while any(runner.chip.slices[c].busy() for c in waits):
                 filler = list(cycles[index])
                 filler[4] = None
                 filler[5] = []
@@ -437,7 +453,7 @@ def run(scenario, variant):
             if op[0] == 'wait_walk':
                 continue
             traffic = cycles[index][4] is not None
-            runner.apply(op, index, traffic)
+            runner.apply(op, index, traffic, op is ops[0])
         runner.step(cycles, index)
         index += 1
     return runner.result
@@ -864,7 +880,7 @@ def reset_xfer():
 # ----------------------------------------------------------------------------
 
 def histogram():
-    sc = Scenario('histogram', 'bin words, forwarding and a clear in traffic',
+    sc = Scenario('histogram', 'bin words, forwarding, lane search, clear and reset',
                   watchdog_us=600)
     rng = random.Random(1)
     start(sc)
@@ -937,8 +953,70 @@ def histogram():
             ops.append(('read', reg(channel, TOP_COUNT)))
         else:
             ops.append(('read', reg(channel, MODES), 0x0000FF00))
+    sc.sync(ops)
+
+    # Sixteen different samples in every cycle, all above or all below the
+    # mid level, so that each bin counts the cycles that start at its lane.
+    # The start lane phase is open, so each count is held to its range over
+    # every phase, and the OR of the samples is never counted.
+    above = [0x82 + 7 * lane for lane in range(LANES)]
+    below = [0x01 + 7 * lane for lane in range(LANES)]
+    cycles = 1024
+    sc.sync([('write', reg(c, CLEAR), 1) for c in range(CHANNELS)] + [('wait_walk', 0xF)])
+    sc.cycles_of([[above, above[::-1], below, below[::-1]]] * cycles, valid=0xF)
+    least, most = start_lane_counts(cycles)
+    ops = []
+    for channel, first, values in ((0, TOP_BIN_0, above), (2, BASE_BIN_0, below)):
+        for lane, value in enumerate(values):
+            ops.append(('read_range', reg(channel, first + 4 * value), least[lane],
+                        most[lane]))
+        merged = 0
+        for value in values:
+            merged |= value
+        ops.append(('read', reg(channel, first + 4 * merged)))
+    sc.sync(ops)
+
+    # Sample reset in traffic: the zeroing walk lets samples through from
+    # STAMP cycle 128 on, and the start lane runs on from the LFSR seed, so
+    # every count is known exactly
+    flat = [0xA4] * LANES
+    sc.cycles_of([[flat] * CHANNELS] * 8, valid=0xF)
+    sc.at([('reset', 1, 20000, 0, 0)])
+    sc.cycles_of([[flat, flat, flat, below]] * 200, valid=0xF)
+    sc.cycles_of([[above, above[::-1], flat, below]] * 300, valid=0xF)
+    ops = [('wait_walk', 0xF)]
+    for channel in range(CHANNELS):
+        ops.append(('read', reg(channel, TOP_BIN_0 + 4 * 0xA4)))
+    for channel, first, values in ((0, TOP_BIN_0, above), (1, TOP_BIN_0, above),
+                                   (3, BASE_BIN_0, below)):
+        for value in values:
+            ops.append(('read', reg(channel, first + 4 * value)))
     sc.finish(ops)
     return sc
+
+
+def start_lane_counts(cycles):
+    """Least and most runs of cycles that start at each lane, over every phase."""
+    lanes = []
+    state = LFSR_SEED
+    while True:
+        lanes.append(state & (LANES - 1))
+        state = lfsr_step(state)
+        if state == LFSR_SEED:
+            break
+    lanes += lanes[:cycles]
+    count = [0] * LANES
+    for lane in lanes[:cycles]:
+        count[lane] += 1
+    least = list(count)
+    most = list(count)
+    for phase in range(1, len(lanes) - cycles):
+        count[lanes[phase - 1]] -= 1
+        count[lanes[phase + cycles - 1]] += 1
+        for lane in (lanes[phase - 1], lanes[phase + cycles - 1]):
+            least[lane] = min(least[lane], count[lane])
+            most[lane] = max(most[lane], count[lane])
+    return least, most
 
 
 # ----------------------------------------------------------------------------
@@ -980,21 +1058,61 @@ def aging():
     sc.sync(state() + [('write', reg(c, AGING), 3000) for c in (1, 3)])
     sc.cycles_of(dense_cycles(1, 0x30, 0xD0), valid=0xF)
     sc.idle(4)
-    sc.finish([('write', reg(3, CLEAR), 1), ('wait_walk', 0xF)] + state(0x00020000))
+    sc.sync([('write', reg(3, CLEAR), 1), ('wait_walk', 0xF)] + state(0x00020000))
+
+    # Walks in unbroken traffic: the five samples after the threshold are
+    # counted, and the samples of the 137 walk cycles are not
+    config = [('write', reg(c, AGING), threshold) for c, threshold in
+              enumerate((300, 420, 500, 610))]
+    sc.sync(config + [('write', reg(c, CLEAR), 1) for c in range(CHANNELS)] +
+            [('wait_walk', 0xF)])
+    sc.cycles_of(dense_cycles(1100, 0x38, 0xC8), valid=0xF)
+    ops = []
+    for channel in range(CHANNELS):
+        ops += [('read', reg(channel, BASE_BIN_0 + 4 * 0x38)),
+                ('read', reg(channel, TOP_BIN_0 + 4 * 0xC8)),
+                ('read', reg(channel, MODES), 0x0000FFFF), ('read', reg(channel, BASE_COUNT)),
+                ('read', reg(channel, TOP_COUNT))]
+
+    # One histogram alone, with its last update before the walk set apart by
+    # an invalid cycle: the mode count is halved after that update lands
+    for value, first, count in ((0xB4, TOP_BIN_0, TOP_COUNT), (0x4C, BASE_BIN_0, BASE_COUNT)):
+        sc.sync(ops + [('write', reg(c, AGING), 60) for c in range(CHANNELS)] +
+                [('write', reg(c, CLEAR), 1) for c in range(CHANNELS)] + [('wait_walk', 0xF)])
+        flat = [[[value] * LANES] * CHANNELS]
+        sc.cycles_of(flat * 63, valid=0xF)
+        sc.idle(1)
+        sc.cycles_of(flat, valid=0xF)
+        sc.idle(20)
+        ops = [('wait_walk', 0xF)]
+        for channel in range(CHANNELS):
+            ops += [('read', reg(channel, first + 4 * value)), ('read', reg(channel, count))]
+    sc.finish(ops)
     return sc
 
 
 def levels():
-    sc = Scenario('levels', 'levels from a signal above mid-scale', watchdog_us=3000)
+    sc = Scenario('levels', 'levels from the histogram modes', watchdog_us=3000)
     start(sc, [('write', reg(c, CTRL), 1) for c in range(CHANNELS)])
-    sc.cycles_of(dense_cycles(3 * 4096 + 300, 150, 230), valid=0xF)
+
+    # Channels 2 and 3 swing from 40 to 100, so that the top mode (0x64)
+    # lies above the base mode (0x28) by its bit 6 alone
+    cycles = 3 * 4096 + 300
+    high = dense_cycles(cycles, 150, 230)
+    low = dense_cycles(cycles, 40, 100)
+    sc.cycles_of([high[n][:2] + low[n][2:] for n in range(cycles)], valid=0xF)
     ops = []
     for channel in range(CHANNELS):
-        ops += [('read', reg(channel, STATUS)), ('read', reg(channel, MODES)),
-                ('read_range', reg(channel, BASE_COUNT), 2 * 4096, 3 * 4096 + 300),
-                ('read_range', reg(channel, TOP_COUNT), 2 * 4096, 3 * 4096 + 300),
-                ('read', reg(channel, BASE_BIN_0 + 4 * 230)),
-                ('read', reg(channel, TOP_BIN_0 + 4 * 100))]
+        ops += [('read', reg(channel, STATUS)), ('read', reg(channel, MODES))]
+        if channel < 2:
+            ops += [('read_range', reg(channel, BASE_COUNT), 2 * 4096, 3 * 4096 + 300),
+                    ('read_range', reg(channel, TOP_COUNT), 2 * 4096, 3 * 4096 + 300),
+                    ('read', reg(channel, BASE_BIN_0 + 4 * 230)),
+                    ('read', reg(channel, TOP_BIN_0 + 4 * 100))]
+        else:
+            ops += [('read_range', reg(channel, BASE_COUNT), 2 * 4096, 3 * 4096 + 300),
+                    ('read_range', reg(channel, TOP_COUNT), 4096, 3 * 4096 + 300),
+                    ('read', reg(channel, TOP_BIN_0 + 4 * 40))]
     sc.finish(ops)
     return sc
 
@@ -1288,6 +1406,60 @@ def trigger():
         sc.play(part, holdoff=hold)
     sc.flat(40)
 
+    # A and B in one cycle: the B ends the A, so a B in the next cycle
+    # within the window does not fire, until a new A comes
+    primed(sc)
+    sc.flat(25)
+    p = Pulses()
+    p.rise(0, 2, 3)
+    p.rise(1, 2, 8)
+    p.fall(1, 2, 12)
+    p.rise(1, 3, 2)
+    p.fall(1, 4, 6)
+    p.fall(0, 5, 14)
+    p.rise(1, 6, 1)
+    p.fall(1, 7, 0)
+    p.rise(0, 9, 10)
+    p.rise(1, 9, 13)
+    p.fall(1, 11, 4)
+    p.rise(1, 11, 9)
+    sc.play(p.waves(16, sc.last))
+    sc.flat(60)
+
+    # The last A of a cycle in each slot, ended by a B in each slot after it
+    sc.sync([('write', TRG_B_SEL, select(1, ALL_CLASSES))])
+    primed(sc)
+    sc.flat(25)
+    p = Pulses()
+    base = 2
+    for last_a in range(EDGE_SLOTS):
+        for last_b in range(EDGE_SLOTS):
+            for lane in range(1, last_a + 1):
+                p.step(0, base, lane)
+            p.step(0, base, 10)
+            for lane in range(1, last_b + 1):
+                p.step(1, base, lane)
+            p.step(1, base, 12)
+            p.step(1, base + 1, 4)
+            for channel in (0, 1):
+                if p.level[channel] != SHARP_LOW:
+                    p.fall(channel, base + 2, 2 + 3 * channel)
+            base += 24
+    sc.play(p.waves(base, sc.last))
+    sc.flat(20)
+
+    # Eight B violations in one cycle, long after the last A: none fires
+    sc.sync([('write', TRG_B_SEL, select(1, ALL_CLASSES))])
+    primed(sc)
+    sc.flat(25)
+    p = Pulses()
+    for lane in range(2, 10):
+        p.step(1, 2, lane)
+    for lane in range(5, 13):
+        p.step(1, 4, lane)
+    sc.play(p.waves(8, sc.last))
+    sc.flat(20)
+
     # A match of both A and B: taken as B, then as A
     sc.sync([('write', TRG_A_SEL, select(2, ALL_CLASSES)),
              ('write', TRG_B_SEL, select(2, ALL_CLASSES)), ('write', TRG_AB_WIN, 40)])
@@ -1321,6 +1493,25 @@ def trigger():
             p.rise(other, base + 1, 9, high=SHARP_HIGH if (number + slot) % 2 else 0xFF)
             p.fall(other, base + 3, 8)
             base += 6
+    sc.play(p.waves(base + 2, sc.last))
+    sc.flat(20)
+
+    # The same from the upper slots, five to eight violations in the cycle
+    primed(sc)
+    sc.flat(4)
+    p = Pulses()
+    base = 2
+    for channel in range(CHANNELS):
+        other = (channel + 1 + channel // 2) % CHANNELS
+        for slot in range(4, EDGE_SLOTS):
+            for late in (False, True):
+                for lane in range(9 - slot, 10):
+                    p.step(channel, base, lane)
+                if p.level[channel] != SHARP_LOW:
+                    p.fall(channel, base + 2, 4)
+                p.rise(other, base + 1, 9, high=SHARP_HIGH if late else 0xFF)
+                p.fall(other, base + 3, 8)
+                base += 6
     sc.play(p.waves(base + 2, sc.last))
     sc.flat(20)
 
@@ -1506,7 +1697,9 @@ TESTS = [workload, regs, resets, reset_xfer, histogram, aging, levels, edges, tr
 def main():
     os.makedirs(CASES, exist_ok=True)
     for test in TESTS:
-        build(test())
+        scenario = test()
+        if len(sys.argv) < 2 or scenario.name in sys.argv[1:]:
+            build(scenario)
 
 
 if __name__ == '__main__':

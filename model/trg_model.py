@@ -2,8 +2,6 @@
 # trg_model.py : cycle reference model of Saltarello-TRG
 # ============================================================================
 
-import random
-
 CHANNELS        = 4
 LANES           = 16
 EDGE_SLOTS      = 8
@@ -12,6 +10,17 @@ BINS            = 256
 WINDOW_CYCLES   = 4096
 WALK_CYCLES     = 128
 HELD_OPEN_LIMIT = 511
+AGING_TAIL      = 5
+AGING_CYCLES    = 137
+LFSR_TAPS       = 0xB400
+LFSR_SEED       = 0xACE1
+
+# Sample domain release, in clk_smp edges from the first edge after
+# rst_smp_n rises: STAMP cycle 0 is taken at edge 7, its sample meets the
+# LFSR after three steps, and the zeroing walk lets STAMP cycle 128 through
+STAMP_ZERO_EDGE   = 7
+STAMP_ZERO_STEPS  = 3
+FIRST_STAMP_AFTER = 128
 
 MAX16 = 0xFFFF
 MAX32 = 0xFFFFFFFF
@@ -88,10 +97,19 @@ def slice_base(channel):
     return 0x1000 * (channel + 1)
 
 
-def lfsr_lanes(seed):
-    rng = random.Random(seed)
+def lfsr_step(state):
+    return (state >> 1) ^ (LFSR_TAPS if state & 1 else 0)
+
+
+def lfsr_lanes(skip):
+    state = LFSR_SEED
+    for _ in range(-skip):
+        yield state & (LANES - 1)
+    for _ in range(skip):
+        state = lfsr_step(state)
     while True:
-        yield rng.randrange(LANES)
+        yield state & (LANES - 1)
+        state = lfsr_step(state)
 
 
 # ----------------------------------------------------------------------------
@@ -130,7 +148,7 @@ class Slice:
     def __init__(self, channel, variant):
         self.channel = channel
         self.variant = variant
-        self.lanes = lfsr_lanes(variant.get('lane_seed', 1) * 7 + channel)
+        self.lanes = lfsr_lanes(variant.get('lane_phase', 0))
         self.regs = {offset: reset for offset, (reset, _) in SLICE_RW.items()}
         self.edges = 0
         self.dropped = 0
@@ -143,6 +161,7 @@ class Slice:
         self.window_max = None
         self.walk = 0
         self.walk_kind = None
+        self.aging_tail = 0
         self.auto_levels = None
         self.levels_last = None
         self.previous = None
@@ -158,10 +177,12 @@ class Slice:
                 self.auto_levels = None
         elif offset == CLEAR:
             if data & 1:
-                self.start_walk('zero')
+                self.start_walk()
                 self.mid = 128
                 self.window_min = None
                 self.window_max = None
+                self.window_count = 0
+                self.auto_levels = None
         elif offset == EDGES:
             self.edges = 0
         elif offset == DROPPED:
@@ -175,7 +196,7 @@ class Slice:
         if offset == STATUS:
             low, high = self.levels_in_use()
             auto = 1 if self.auto_levels is not None else 0
-            walk = 1 if self.walk else 0
+            walk = 1 if self.busy() else 0
             return low | high << 8 | auto << 16 | walk << 17
         if offset == MODES:
             return self.base.mode_bin | self.top.mode_bin << 8 | self.mid << 16
@@ -205,12 +226,20 @@ class Slice:
 
     # Histogram walks and levels
 
-    def start_walk(self, kind):
-        if kind == 'zero' or self.walk_kind != 'zero':
-            self.walk_kind = kind
-            self.walk = self.variant.get('walk_cycles', WALK_CYCLES + 2)
+    def start_walk(self):
+        self.aging_tail = 0
+        self.walk_kind = 'zero'
+        self.walk = self.variant.get('walk_cycles', WALK_CYCLES + 2)
 
     def step_walk(self):
+        if self.aging_tail:
+            self.aging_tail -= 1
+            if not self.aging_tail:
+                self.top.halve()
+                self.base.halve()
+                self.walk_kind = 'halve'
+                self.walk = AGING_CYCLES
+            return
         if not self.walk:
             return
         self.walk -= 1
@@ -219,10 +248,20 @@ class Slice:
         if self.walk_kind == 'zero':
             self.top.zero()
             self.base.zero()
-        else:
-            self.top.halve()
-            self.base.halve()
         self.walk_kind = None
+
+    def restart(self, release_edge):
+        """Zeroing walk and start lane after a sample reset asserted at the
+        edge that takes this cycle's samples. release_edge counts the edges
+        from that one to the first after the release."""
+        stamp_zero = release_edge + STAMP_ZERO_EDGE - 1
+        self.walk_kind = 'zero'
+        self.walk = stamp_zero + FIRST_STAMP_AFTER
+        self.lanes = lfsr_lanes(STAMP_ZERO_STEPS - stamp_zero)
+        self.window_count = 0
+
+    def busy(self):
+        return bool(self.walk or self.aging_tail)
 
     def end_window(self):
         if self.window_min is not None:
@@ -268,8 +307,8 @@ class Slice:
             start = True
         if base is not None and self.base.update(base) >= aging:
             start = True
-        if start:
-            self.start_walk('halve')
+        if start and not self.aging_tail:
+            self.aging_tail = AGING_TAIL + 1
 
     # Edge path
 

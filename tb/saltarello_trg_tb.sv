@@ -45,6 +45,7 @@ module saltarello_trg_tb;
   localparam int SETTLE_CYCLES  = 24;
   localparam int ACK_TIMEOUT    = 4000;
   localparam int STAMP_SLACK    = 16;
+  localparam int STAMP_EDGE     = 7;
   localparam int RESET_QUIET    = 6;
   localparam int MAX_ERRORS     = 5;
   localparam bit [31:0] NO_RECORD = 32'hFFFF_FFFF;
@@ -352,9 +353,11 @@ module saltarello_trg_tb;
       max_latency = latency;
     end
     base = bus_of[model_cycle] - int'(data[31:0]);
+    // STAMP 0 is taken at the seventh sample clock edge after the reset
+    // rises, or at the eighth when the synchronizer misses the first
     if (!base_known[number_epoch]) begin
-      if (data[47:32] != 0 || base < release_cycle[number_epoch] ||
-          base > release_cycle[number_epoch] + STAMP_SLACK) begin
+      if (data[47:32] != 0 || base < release_cycle[number_epoch] + STAMP_EDGE - 1 ||
+          base > release_cycle[number_epoch] + STAMP_EDGE) begin
         fail($sformatf("record %0d: STAMP %0d puts cycle 0 at %0d, reset ended at %0d",
                        rec_next, data[47:0], base, release_cycle[number_epoch]));
       end
