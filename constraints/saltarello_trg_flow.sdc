@@ -81,6 +81,14 @@ set_output_delay {*}$reg_clock -min 0    $register_outputs
 set_input_delay {*}$smp_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$smp_clock -min 0 [get_ports scan_en]
 
+# Each domain's scan enables are timed against its own clock. Against the
+# other clock they would fall under the crossing bound of one sample period,
+# although scan_en is static in both modes and crosses nothing.
+set_input_delay {*}[at_mean_arrival clk_reg] -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_reg] -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_smp] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_smp]
+
 # Chains 0 to 18 run on clk_smp and chain 19 on clk_reg
 set smp_scan_inputs  {}
 set smp_scan_outputs {}

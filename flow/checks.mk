@@ -4,14 +4,31 @@
 
 OWN         := build/own
 OWN_THREADS := 2
+OWN_CORNERS := SS TT FF
+OWN_MODES   := func shift
+STA         ?= sta
+PYTHON      ?= python3
 
-# Final layouts of both levels, as the sign-off configurations name them
+# Final layouts of both levels. The flow writes one SPEF a level, which
+# serves every corner. A % in a SPEF path stands for the corner (ss, tt, ff)
+# where a level has one SPEF for each.
 SLICE_FINAL_ODB  ?= $(SLICE)/6_final.odb
 SLICE_FINAL_V    ?= $(SLICE)/6_final.v
-SLICE_FINAL_SPEF ?= $(SLICE)/6_final
+SLICE_FINAL_SPEF ?= $(SLICE)/6_final.spef
 TOP_FINAL_ODB    ?= $(TOP)/6_final.odb
 TOP_FINAL_V      ?= $(TOP)/6_final.v
-TOP_FINAL_SPEF   ?= $(TOP)/6_final
+TOP_FINAL_SPEF   ?= $(TOP)/6_final.spef
+
+SLICE_CHAINS     ?= $(SLICE)/reports/scan_chains.txt
+TOP_CHAINS       ?= $(TOP)/reports/scan_chains.txt
+
+# Figures of the workload run, as the last sign-off run of the top left them
+BENCH_LOG        ?= build/signoff/saltarello_trg/bench/run.test=workload.log
+LATENCY_LIMIT    := 15
+
+# Kit cells at the typical corner give the scan simulation its models
+SCAN_LIBERTY     := --liberty 'build/kit/*_TT_*.lib' \
+                    --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib'
 
 # ----------------------------------------------------------------------------
 # Four-state reset test
@@ -21,12 +38,265 @@ own-xprop:
 	@mkdir -p $(OWN)
 	scripts/xprop.sh $(OWN)/xprop.txt $(TOP_RTL)
 
-# The slices' bus acknowledge without its reset stays unknown until the first
-# access, which must show at cfg_ack
-own-xprop-fails:
-	@mkdir -p $(OWN)/xprop_fault
-	patch -s -o - rtl/trg_slice_regs.sv tests/cases/own_xprop_ack_reset.patch > $(OWN)/xprop_fault/trg_slice_regs.sv
-	! scripts/xprop.sh $(OWN)/xprop_fault.txt $(patsubst rtl/trg_slice_regs.sv,$(OWN)/xprop_fault/trg_slice_regs.sv,$(TOP_RTL))
-	grep -q "XPROP FAIL u_slice.\.cfg_ack" $(OWN)/xprop_fault/run.log
+.PHONY: own-xprop
 
-.PHONY: own-xprop own-xprop-fails
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+own-scan-slice: | kit
+	@mkdir -p $(OWN)/scan_slice
+	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top trg_slice \
+	  --netlist $(SLICE_FINAL_V) --report $(SLICE_CHAINS) \
+	  --model tb/models/fakeregfile_128x64.sv $(SCAN_LIBERTY) \
+	  --clock clk_smp --work $(OWN)/scan_slice 2>&1 | tee $(OWN)/scan_slice.txt
+
+# Chains 0 to 15 run through the slices, whose chains the slice report gives
+own-scan-top: | kit
+	@mkdir -p $(OWN)/scan_top
+	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top saltarello_trg \
+	  --netlist $(SLICE_FINAL_V) --netlist $(TOP_FINAL_V) \
+	  --report $(TOP_CHAINS) --block-report $(SLICE_CHAINS) \
+	  --model tb/models/fakeregfile_128x64.sv --model tb/models/fakeram_256x64.sv $(SCAN_LIBERTY) \
+	  --clock clk_smp --clock clk_reg --high rst_smp_n --high rst_reg_n \
+	  --work $(OWN)/scan_top 2>&1 | tee $(OWN)/scan_top.txt
+
+.PHONY: own-scan-slice own-scan-top
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) netlist, $(3) SPEF, $(4) SDC of a mode, $(5) macros,
+# $(6) block views of a corner. Every corner and mode runs, and the verdict
+# is read from each log, so the target fails after the last one unless each
+# printed a pass.
+define clock_slew_runs
+	@mkdir -p $(OWN)/clock_slew
+	@for corner in $(OWN_CORNERS); do \
+	  for mode in $(OWN_MODES); do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    log=$(OWN)/clock_slew/$(1)_$${corner}_$${mode}.txt; \
+	    CORNER=$$corner DESIGN=$(1) LIMIT_PS=80 NETLIST=$(2) SPEF=$(3) SDC=$(4) \
+	      MACROS="$(5)" BLOCK_LIBS="$(6)" \
+	      $(STA) -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/clock_slew.tcl > $$log 2>&1 || true; \
+	    echo "$$corner $$mode $$(grep '^clock_slew:' $$log || echo 'clock_slew: FAIL, no verdict')"; \
+	  done; \
+	done | tee $(OWN)/clock_slew_$(1).txt; \
+	! grep -q -v "clock_slew: PASS" $(OWN)/clock_slew_$(1).txt
+endef
+
+own-clock-slew-slice: | kit
+	$(call clock_slew_runs,trg_slice,$(SLICE_FINAL_V),$(SLICE_FINAL_SPEF),constraints/trg_slice_$$mode.sdc,fakeregfile_128x64,)
+
+own-clock-slew-top: | kit
+	$(call clock_slew_runs,saltarello_trg,$(TOP_FINAL_V),$(TOP_FINAL_SPEF),constraints/saltarello_trg$$([ $$mode = shift ] && echo _shift).sdc,fakeram_256x64,$(TOP_VIEWS)/trg_slice_$$lower.lib)
+
+.PHONY: own-clock-slew-slice own-clock-slew-top
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# $(1) design, $(2) netlists, $(3) top SPEF, $(4) block SPEF, $(5) block
+# instances, $(6) SDC of a mode, $(7) macros, $(8) report name
+define flat_timing_runs
+	@mkdir -p $(OWN)/flat_timing
+	@for corner in $(OWN_CORNERS); do \
+	  for mode in $(OWN_MODES); do \
+	    log=$(OWN)/flat_timing/$(8)_$${corner}_$${mode}.txt; \
+	    CORNER=$$corner DESIGN=$(1) NETLISTS="$(2)" TOP_SPEF=$(3) BLOCK_SPEF=$(4) \
+	      BLOCK_INSTANCES="$(5)" SDC=$(6) MACROS="$(7)" \
+	      $(STA) -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || true; \
+	    echo "$$corner $$mode $$(grep '^flat_timing:' $$log || echo 'flat_timing: FAIL, no verdict')"; \
+	  done; \
+	done | tee $(OWN)/$(8).txt; \
+	! grep -q -v "flat_timing: PASS" $(OWN)/$(8).txt
+endef
+
+own-flat-timing: | kit
+	$(call flat_timing_runs,saltarello_trg,$(SLICE_FINAL_V) $(TOP_FINAL_V),$(TOP_FINAL_SPEF),$(SLICE_FINAL_SPEF),u_slice0 u_slice1 u_slice2 u_slice3,constraints/saltarello_trg$$([ $$mode = shift ] && echo _shift).sdc,fakeregfile_128x64 fakeram_256x64,flat_timing)
+
+.PHONY: own-flat-timing
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+OWN_SLICE_ODB ?= $(SLICE_FINAL_ODB)
+OWN_TOP_ODB   ?= $(TOP_FINAL_ODB)
+
+own-targets:
+	@mkdir -p $(OWN)
+	@status=0; \
+	for level in trg_slice saltarello_trg; do \
+	  input=$$([ $$level = trg_slice ] && echo $(OWN_SLICE_ODB) || echo $(OWN_TOP_ODB)); \
+	  LEVEL=$$level INPUT=$$input HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	    $(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/check_targets.tcl \
+	    > $(OWN)/targets_$$level.log 2>&1 || status=1; \
+	  sed -n '/^Targets of/,$$p' $(OWN)/targets_$$level.log; \
+	  grep -q "^check_targets: all checks passed" $(OWN)/targets_$$level.log || status=1; \
+	done > $(OWN)/targets.txt; \
+	scripts/check_latency.sh "$(BENCH_LOG)" $(LATENCY_LIMIT) >> $(OWN)/targets.txt || status=1; \
+	cat $(OWN)/targets.txt; \
+	exit $$status
+
+.PHONY: own-targets
+
+# ----------------------------------------------------------------------------
+# Every check on the final layouts
+# ----------------------------------------------------------------------------
+
+own-signoff:
+	$(MAKE) --no-print-directory -k own-xprop own-scan-slice own-scan-top own-clock-slew-slice \
+	  own-clock-slew-top own-flat-timing own-targets
+
+.PHONY: own-signoff
+
+# ----------------------------------------------------------------------------
+# Checks on the present build
+# ----------------------------------------------------------------------------
+
+# The latest database of each level stands in for the final one, and a check
+# whose inputs are missing is listed as not run. Only a check that ran and
+# failed fails the target.
+SLICE_STAGES   := 6_final 5_3_detail_route 5_2_fill 5_1_global_route 4_1_cts 3_4_scan_stitch
+TOP_STAGES     := 6_final 5_2_detail_route 5_1_global_route 4_1_cts 3_4_detail_place 3_3_repair_design 3_2_scan_chains
+SLICE_STITCHED  = $(firstword $(wildcard $(foreach stage,$(SLICE_STAGES),$(SLICE)/$(stage).odb)))
+TOP_STITCHED    = $(firstword $(wildcard $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).odb)))
+SLICE_LATEST    = $(firstword $(SLICE_STITCHED) $(wildcard $(SLICE)/3_3_detail_place.odb))
+TOP_LATEST      = $(firstword $(TOP_STITCHED) $(wildcard $(TOP)/3_3_detail_place.odb))
+OWN_SLICE_V    := $(OWN)/netlists/trg_slice.v
+OWN_TOP_V      := $(OWN)/netlists/saltarello_trg.v
+
+# Written again on every call, since this file is read before the levels'
+# own files define their stages
+$(OWN_SLICE_V) $(OWN_TOP_V): FORCE
+	@mkdir -p $(@D)
+	INPUT=$(if $(findstring trg_slice,$@),$(SLICE_STITCHED),$(TOP_STITCHED)) OUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_netlist.tcl
+
+own-checks:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/summary.txt
+	@run() { name=$$1; shift; \
+	  if "$$@" > $(OWN)/$$name.out 2>&1; then result=PASS; else result=FAIL; fi; \
+	  printf "%-22s %s\n" $$name $$result >> $(OWN)/summary.txt; }; \
+	skip() { printf "%-22s NOT RUN, %s\n" $$1 "$$2" >> $(OWN)/summary.txt; }; \
+	run own-xprop $(MAKE) --no-print-directory own-xprop; \
+	if [ -n "$(SLICE_LATEST)" ] && [ -n "$(TOP_LATEST)" ]; then \
+	  run own-targets $(MAKE) --no-print-directory own-targets OWN_SLICE_ODB=$(SLICE_LATEST) OWN_TOP_ODB=$(TOP_LATEST); \
+	  echo "  on $(SLICE_LATEST) and $(TOP_LATEST)" >> $(OWN)/summary.txt; \
+	else skip own-targets "no placed database"; fi; \
+	if [ -f $(SLICE_FINAL_V) ]; then \
+	  run own-scan-slice $(MAKE) --no-print-directory own-scan-slice; \
+	elif [ -n "$(SLICE_STITCHED)" ] && [ -f $(SLICE_CHAINS) ]; then \
+	  run own-scan-slice $(MAKE) --no-print-directory $(OWN_SLICE_V) own-scan-slice SLICE_FINAL_V=$(OWN_SLICE_V); \
+	  echo "  on a netlist of $(SLICE_STITCHED)" >> $(OWN)/summary.txt; \
+	else skip own-scan-slice "no stitched slice"; fi; \
+	if [ -f $(SLICE_FINAL_V) ] && [ -f $(TOP_FINAL_V) ]; then \
+	  run own-scan-top $(MAKE) --no-print-directory own-scan-top; \
+	elif [ -n "$(SLICE_STITCHED)" ] && [ -n "$(TOP_STITCHED)" ] && [ -f $(SLICE_CHAINS) ] && [ -f $(TOP_CHAINS) ]; then \
+	  run own-scan-top $(MAKE) --no-print-directory $(OWN_SLICE_V) $(OWN_TOP_V) own-scan-top \
+	    SLICE_FINAL_V=$(OWN_SLICE_V) TOP_FINAL_V=$(OWN_TOP_V); \
+	  echo "  on netlists of $(SLICE_STITCHED) and $(TOP_STITCHED)" >> $(OWN)/summary.txt; \
+	else skip own-scan-top "no stitched top"; fi; \
+	if [ -f $(SLICE_FINAL_V) ] && [ -f $(SLICE_FINAL_SPEF) ]; then \
+	  run own-clock-slew-slice $(MAKE) --no-print-directory own-clock-slew-slice; \
+	else skip own-clock-slew-slice "no final netlist and SPEF of the slice"; fi; \
+	if [ -f $(TOP_FINAL_V) ] && [ -f $(TOP_FINAL_SPEF) ]; then \
+	  run own-clock-slew-top $(MAKE) --no-print-directory own-clock-slew-top; \
+	else skip own-clock-slew-top "no final netlist and SPEF of the top"; fi; \
+	if [ -f $(SLICE_FINAL_V) ] && [ -f $(SLICE_FINAL_SPEF) ] && [ -f $(TOP_FINAL_V) ] && [ -f $(TOP_FINAL_SPEF) ]; then \
+	  run own-flat-timing $(MAKE) --no-print-directory own-flat-timing; \
+	else skip own-flat-timing "no final netlist and SPEF of both levels"; fi
+	@cat $(OWN)/summary.txt
+	@! grep -q " FAIL$$" $(OWN)/summary.txt
+
+.PHONY: own-checks
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# Each check runs on a good case, which must pass, and on its fault, which
+# must fail with the expected message.
+OWN_FAULTS := $(OWN)/faults
+STA_CASE   := tests/cases/own_sta
+
+own-xprop-fails:
+	@mkdir -p $(OWN_FAULTS)/xprop
+	patch -s -o - rtl/trg_slice_regs.sv tests/cases/own_xprop_ack_reset.patch > $(OWN_FAULTS)/xprop/trg_slice_regs.sv
+	! scripts/xprop.sh $(OWN_FAULTS)/xprop.txt $(patsubst rtl/trg_slice_regs.sv,$(OWN_FAULTS)/xprop/trg_slice_regs.sv,$(TOP_RTL))
+	grep -q "XPROP FAIL u_slice.\.cfg_ack" $(OWN_FAULTS)/xprop/run.log
+
+own-scan-fails: | kit
+	@mkdir -p $(OWN_FAULTS)
+	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan --netlist tests/cases/own_scan_good.v \
+	  --report tests/cases/own_scan_chains.txt $(SCAN_LIBERTY) --clock clk --high rst_n \
+	  --work $(OWN_FAULTS)/scan_good > $(OWN_FAULTS)/scan_good.txt
+	! TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan --netlist tests/cases/own_scan_broken.v \
+	  --report tests/cases/own_scan_chains.txt $(SCAN_LIBERTY) --clock clk --high rst_n \
+	  --work $(OWN_FAULTS)/scan_broken > $(OWN_FAULTS)/scan_broken.txt
+	grep -q "SCAN FAIL chain 0 first wrong state at index 1" $(OWN_FAULTS)/scan_broken.txt
+	! TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan --netlist tests/cases/own_scan_good.v \
+	  --report tests/cases/own_scan_chains_unparsed.txt $(SCAN_LIBERTY) --clock clk --high rst_n \
+	  --work $(OWN_FAULTS)/scan_unparsed > $(OWN_FAULTS)/scan_unparsed.txt
+	grep -q "scan_shift: FAIL, .*unparsed line" $(OWN_FAULTS)/scan_unparsed.txt
+	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan_top \
+	  --netlist tests/cases/own_scan_good.v --netlist tests/cases/own_scan_top.v \
+	  --report tests/cases/own_scan_top_chains.txt --block-report tests/cases/own_scan_chains.txt \
+	  $(SCAN_LIBERTY) --clock clk --high rst_n --work $(OWN_FAULTS)/scan_top > $(OWN_FAULTS)/scan_top.txt
+	! TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan_top \
+	  --netlist tests/cases/own_scan_good.v --netlist tests/cases/own_scan_top.v \
+	  --report tests/cases/own_scan_top_parity.txt --block-report tests/cases/own_scan_chains.txt \
+	  $(SCAN_LIBERTY) --clock clk --high rst_n --work $(OWN_FAULTS)/scan_parity > $(OWN_FAULTS)/scan_parity.txt
+	grep -q "SCAN FAIL chain 2 output bit 0" $(OWN_FAULTS)/scan_parity.txt
+
+own-clock-slew-fails: | kit
+	@mkdir -p $(OWN_FAULTS)
+	CORNER=SS DESIGN=own_leaf LIMIT_PS=80 NETLIST=$(STA_CASE)_leaf.v SPEF=$(STA_CASE)_leaf.spef \
+	  SDC=$(STA_CASE)_shift.sdc MACROS= BLOCK_LIBS= \
+	  $(STA) -no_init -no_splash -exit scripts/clock_slew.tcl > $(OWN_FAULTS)/clock_slew_good.txt 2>&1
+	! CORNER=SS DESIGN=own_leaf LIMIT_PS=80 NETLIST=$(STA_CASE)_leaf.v SPEF=$(STA_CASE)_leaf_slow_clock.spef \
+	  SDC=$(STA_CASE)_shift.sdc MACROS= BLOCK_LIBS= \
+	  $(STA) -no_init -no_splash -exit scripts/clock_slew.tcl > $(OWN_FAULTS)/clock_slew_slow.txt 2>&1
+	grep -q "clock_slew: FAIL, 5 pins over 80 ps" $(OWN_FAULTS)/clock_slew_slow.txt
+	! CORNER=SS DESIGN=own_leaf LIMIT_PS=80 NETLIST=$(STA_CASE)_leaf.v SPEF=$(STA_CASE)_leaf_missing.spef \
+	  SDC=$(STA_CASE)_shift.sdc MACROS= BLOCK_LIBS= \
+	  $(STA) -no_init -no_splash -exit scripts/clock_slew.tcl > $(OWN_FAULTS)/clock_slew_missing.txt 2>&1
+	grep -q "clock_slew: FAIL, 1 clock drivers without parasitics" $(OWN_FAULTS)/clock_slew_missing.txt
+
+own-flat-timing-fails: | kit
+	@mkdir -p $(OWN_FAULTS)
+	CORNER=SS DESIGN=own_top NETLISTS="$(STA_CASE)_leaf.v $(STA_CASE)_top.v" TOP_SPEF=$(STA_CASE)_top.spef \
+	  BLOCK_SPEF=$(STA_CASE)_leaf.spef BLOCK_INSTANCES="u_slice0 u_slice1" SDC=$(STA_CASE)_func.sdc MACROS= \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(OWN_FAULTS)/flat_timing_good.txt 2>&1
+	! CORNER=SS DESIGN=own_top NETLISTS="$(STA_CASE)_leaf.v $(STA_CASE)_top.v" TOP_SPEF=$(STA_CASE)_top.spef \
+	  BLOCK_SPEF=$(STA_CASE)_leaf_slow_data.spef BLOCK_INSTANCES="u_slice0 u_slice1" SDC=$(STA_CASE)_func.sdc MACROS= \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(OWN_FAULTS)/flat_timing_slow.txt 2>&1
+	grep -q "flat_timing: FAIL, setup WNS -" $(OWN_FAULTS)/flat_timing_slow.txt
+
+# The damaged layouts start from the latest database of each level
+own-targets-fails:
+	@mkdir -p $(OWN_FAULTS)
+	! LEVEL=trg_slice INPUT=$(SLICE_LATEST) FAULTS=tests/cases/own_targets_faults.tcl HOLD_LIMIT_PCT=0.1 \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(OWN_FAULTS)/targets_slice.txt 2>&1
+	grep -q "^SLVT share .*FAIL" $(OWN_FAULTS)/targets_slice.txt
+	grep -q "^aspect .*FAIL" $(OWN_FAULTS)/targets_slice.txt
+	grep -q "^pin sides .*FAIL" $(OWN_FAULTS)/targets_slice.txt
+	grep -q "^hold buffer area .*FAIL" $(OWN_FAULTS)/targets_slice.txt
+	! LEVEL=saltarello_trg INPUT=$(TOP_LATEST) FAULTS=tests/cases/own_targets_faults.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(OWN_FAULTS)/targets_top.txt 2>&1
+	grep -q "^slice channels .*FAIL" $(OWN_FAULTS)/targets_top.txt
+	grep -q "^pin sides .*FAIL" $(OWN_FAULTS)/targets_top.txt
+	! scripts/check_latency.sh tests/cases/own_latency_long.log $(LATENCY_LIMIT) > $(OWN_FAULTS)/latency.txt
+	grep -q "latency FAIL 16 cycles" $(OWN_FAULTS)/latency.txt
+	! scripts/check_latency.sh $(OWN_FAULTS)/no_such.log $(LATENCY_LIMIT)
+
+own-fails:
+	$(MAKE) --no-print-directory own-xprop-fails own-scan-fails own-clock-slew-fails \
+	  own-flat-timing-fails own-targets-fails
+	@echo "own-fails: every planted fault failed its check"
+
+.PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-fails

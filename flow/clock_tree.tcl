@@ -20,7 +20,9 @@ proc net_driver {net} {
 proc distance {a b} {
     set box_a [$a getBBox]
     set box_b [$b getBBox]
-    return [expr {abs([$box_a xCenter] - [$box_b xCenter]) + abs([$box_a yCenter] - [$box_b yCenter])}]
+    set dx [expr {([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2}]
+    set dy [expr {([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2}]
+    return [expr {abs($dx) + abs($dy)}]
 }
 
 # ----------------------------------------------------------------------------

@@ -7,13 +7,10 @@ set ::clock_tree_built 1
 source flow/open.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom top
 
 # The run stops after route_iterations passes, converged or not, so a
 # stalled route ends with its markers in the report instead of running on
 detailed_route \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer $top \
     -droute_end_iter $route_iterations \
     -output_drc $::env(REPORT_DIR)/5_3_route_drc.rpt \
     -output_maze $::env(REPORT_DIR)/5_3_route_maze.log \

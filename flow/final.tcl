@@ -10,6 +10,26 @@ set out    [file rootname $::env(OUT)]
 set report $::env(REPORT_DIR)/6_final
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# An output register named after its port, cfg_rdata\[0\] say, clashes
+# with the port net cfg_rdata[0] behind the port buffer. The SPEF reader
+# takes the net's nodes for pins of the register and drops the net's
+# parasitics, so such port nets are renamed (cfg_rdata_port[0]).
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {[$block findInst [string map {[ \\[ ] \\]} $name]] ne "NULL"} {
+        $net rename [regsub {^(.*)\[(\d+)\]$} $name {\1_port[\2]}]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Layout files
 # ----------------------------------------------------------------------------
 
@@ -25,6 +45,7 @@ write_verilog $out.v
 # ----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, which serves both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out.spef
 foreach corner $stage_corners {
@@ -58,7 +79,6 @@ utl::redirectFileEnd
 
 # Data nets over 120 ps of slew at the slow corner and hold endpoints under
 # +5 ps at the fast corner, against 3% of the cells
-set block [ord::get_db_block]
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -174,7 +174,11 @@ foreach members $ordered {
         }
         $si connect $source
         puts $report [format "%-6d %6d  %-60s %d" $chain $index [string map {\\ {}} [$inst getName]] [expr {$index % 2}]]
-        set source [[$inst findITerm QN] getNet]
+        set qn [$inst findITerm QN]
+        if {[$qn getNet] eq "NULL"} {
+            $qn connect [odb::dbNet_create $block scan_[$inst getName]]
+        }
+        set source [$qn getNet]
         incr index
     }
 

@@ -54,11 +54,11 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.def $(SLICE)/klayout.lyt $(SLICE_GDS_CELL
 	    -rd in_def=$(SLICE)/6_final.def \
 	    -rd in_files="$(SLICE_GDS_CELLS)" \
 	    -rd seal_file="" \
-	    -rd out_file=$@.tmp \
+	    -rd out_file=$(SLICE)/6_final.tmp.gds \
 	    -rd tech_file=$(SLICE)/klayout.lyt \
 	    -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/6_gds.log
-	mv $@.tmp $@
+	mv $(SLICE)/6_final.tmp.gds $@
 
 $(SLICE)/6_final.png: $(SLICE)/6_final.odb flow/final_image.tcl
 	CONFIG=flow/trg_slice.cfg.tcl INPUT=$< OUT=$@ QT_QPA_PLATFORM=offscreen \

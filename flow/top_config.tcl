@@ -20,8 +20,7 @@ set dont_use {
     ICG*
 }
 
-# Views of the placed slice, written by top_slice_views.tcl, unless make
-# names the provisional ones
+# Views of the routed slice, one a corner, unless make names others
 set block_views     build/views
 if {[info exists ::env(BLOCK_VIEWS)]} {
     set block_views $::env(BLOCK_VIEWS)

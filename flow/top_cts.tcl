@@ -24,6 +24,43 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Placement buffers off the clock nets
+# ----------------------------------------------------------------------------
+
+# Repair during placement splits and rebuffers the clock nets, and most of
+# all the gated ones. The tree builder then starts a subtree at every such
+# buffer, and a gated register ended 600 ps down a chain of five subtrees.
+# Those buffers are removed, so that each clock net gets one tree.
+set clock_buffers_found {}
+set nets {}
+foreach port {clk_smp clk_reg} {
+    lappend nets [[$block findBTerm $port] getNet]
+}
+while {[llength $nets]} {
+    set next_nets {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend clock_buffers_found [$inst getName]
+                lappend next_nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend next_nets [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    set nets $next_nets
+}
+puts "clock: [llength $clock_buffers_found] placement buffers on clock nets"
+if {[llength $clock_buffers_found]} {
+    remove_buffers {*}$clock_buffers_found
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -39,6 +76,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 50 \
+    -obstruction_aware \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -48,7 +86,7 @@ clock_tree_synthesis \
 # Each macro joins the leaf net of the nearest register that hangs below the
 # same root net, which keeps a gated macro behind its own gate.
 proc root_net {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 4096} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -109,7 +147,7 @@ report_clock_latency -include_internal_latency
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
 
 detailed_placement
 optimize_mirroring

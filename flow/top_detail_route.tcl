@@ -14,8 +14,6 @@ set stage      $::env(STAGE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
     -output_drc $report_dir/$stage.drc.rpt \
     -drc_report_iter_step 5 \
     -save_guide_updates \

@@ -42,6 +42,7 @@ foreach corner $corners {
         report_checks -scenes $corner -path_delay $delay -group_path_count 1 -format end >> $summary_file
     }
 }
+report_checks -scenes ss -path_delay max -to [all_registers -data_pins] -group_path_count 1 -format end >> $summary_file
 report_tns >> $summary_file
 report_design_area >> $summary_file
 puts [read [open $summary_file]]

@@ -139,13 +139,42 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Channels between the slices
 # ----------------------------------------------------------------------------
 
-# The channels carry the register bus and the clock trunk north, so global
-# placement may fill them only thinly from the north strip.
+# The slices leave the top only M7 above them, which runs north and south,
+# so a cell in a channel pulls its east and west wires round a slice. The
+# channel rows are removed with their taps, and the channels carry routes only.
+set channel_boxes {}
 for {set channel 0} {$channel < 3} {incr channel} {
     set x0 [expr {$slice_x0 + $channel * $slice_pitch + $slice_width}]
     set x1 [expr {$slice_x0 + ($channel + 1) * $slice_pitch}]
-    create_blockage -region [list $x0 $slice_y0 $x1 $slices_north] -max_density 20
+    lappend channel_boxes [lmap value [list $x0 $slice_y0 $x1 $slices_north] {expr {round($value * $dbu)}}]
 }
+
+proc in_channel {box} {
+    global channel_boxes
+    foreach channel $channel_boxes {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell && [in_channel [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr removed_taps
+    }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+    if {[in_channel [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+puts "floorplan: $removed_rows channel rows and $removed_taps taps removed"
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -16,13 +16,6 @@ global_placement \
 # Timing-driven placement keeps the buffers of its trial repair
 global_connect
 
-# The channel blockages only guide global placement. The detailed placer
-# takes the rows under a partial blockage for no rows at all, and fails its
-# own check on the taps there.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
-
 estimate_parasitics -placement
 report_design_area
 report_tns

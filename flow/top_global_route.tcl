@@ -28,7 +28,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair.rpt

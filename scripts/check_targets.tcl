@@ -4,6 +4,7 @@
 
 set level $::env(LEVEL)
 set input $::env(INPUT)
+puts "Targets of $level on $input"
 if {![file exists $input]} {
     puts "check_targets: FAIL, no database $input"
     exit 1
@@ -36,10 +37,16 @@ if {[info exists ::env(HOLD_LIMIT_PCT)]} {
 }
 
 set failures 0
+# A pass value of "info" reports a figure that has no limit here
 proc result {name pass detail} {
     global failures
-    puts [format "%-24s %-5s %s" $name [expr {$pass ? "PASS" : "FAIL"}] $detail]
-    if {!$pass} {
+    if {$pass eq "info"} {
+        set verdict INFO
+    } else {
+        set verdict [expr {$pass ? "PASS" : "FAIL"}]
+    }
+    puts [format "%-24s %-5s %s" $name $verdict $detail]
+    if {$pass ne "info" && !$pass} {
         incr failures
     }
 }
@@ -53,7 +60,6 @@ proc port_name {bterm} {
     return [lindex [split [$bterm getName] "\["] 0]
 }
 
-puts "Targets of $level on $input"
 puts [format "%-24s %-5s %s" Check Result Detail]
 puts [string repeat - 78]
 
@@ -69,6 +75,7 @@ set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
 set used_area 0.0
+set late_area 0.0
 set unplaced 0
 set blocks {}
 foreach inst [$block getInsts] {
@@ -79,6 +86,9 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] ne "CORE_SPACER"} {
         set used_area [expr {$used_area + $area}]
+        if {[regexp {^(clkbuf|clkload|hold)} [$inst getName]]} {
+            set late_area [expr {$late_area + $area}]
+        }
     }
     if {[$master isBlock]} {
         lappend blocks $inst
@@ -108,7 +118,7 @@ result "SLVT share" [expr {$slvt_pct <= $slvt_limit_pct}] \
 set hold_pct [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
 set hold_detail [format "%d buffers, %.2f um2 of %.2f um2, %.2f%%" $hold_count $hold_area $cell_area $hold_pct]
 if {$hold_limit_pct eq ""} {
-    result "hold buffer area" 1 "$hold_detail, reported only"
+    result "hold buffer area" info "$hold_detail, no limit before the ECO"
 } else {
     result "hold buffer area" [expr {$hold_pct < $hold_limit_pct}] "$hold_detail, limit $hold_limit_pct%"
 }
@@ -138,9 +148,15 @@ if {$level eq "trg_slice"} {
     result aspect [expr {abs($aspect - $slice_aspect) < 0.001}] \
         [format "%.3f x %.3f um, height over width %.4f" [microns [$die dx]] [microns [$die dy]] $aspect]
 
-    set utilization [expr {100.0 * $used_area / ([microns [$core dx]] * [microns [$core dy]])}]
+    # The outline is sized for the placed cells and macros at 53%, so the
+    # clock tree and the hold buffers, which come later, are left out of the
+    # judged figure and shown beside it.
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set utilization [expr {100.0 * ($used_area - $late_area) / $core_area}]
+    set total [expr {100.0 * $used_area / $core_area}]
     result utilization [expr {abs($utilization - $slice_utilization) <= $utilization_band}] \
-        [format "%.1f%% of the core, target %.0f +- %.0f" $utilization $slice_utilization $utilization_band]
+        [format "%.1f%% of the core before the tree and hold repair (%.1f%% with them), target %.0f +- %.0f" \
+             $utilization $total $slice_utilization $utilization_band]
 
     set sides {
         smp_valid south smp_data south clk_smp south scan_en south scan_in south
@@ -181,8 +197,11 @@ foreach bterm [$block getBTerms] {
         dict lappend channel_x [expr {$bit / 128}] [expr {([$box xMin] + [$box xMax]) / 2.0}]
     }
 }
-result "pin sides" [expr {$pins > 0 && [llength $wrong] == 0 && [llength $unknown] == 0}] \
-    "$pins pins, [llength $wrong] off their edge [lrange $wrong 0 3], [llength $unknown] without a side [lrange $unknown 0 3]"
+set detail "$pins pins, [llength $wrong] off their edge, [llength $unknown] without a side"
+if {[llength $wrong] || [llength $unknown]} {
+    append detail " ([join [lrange [concat $wrong $unknown] 0 3] {, }])"
+}
+result "pin sides" [expr {$pins > 0 && [llength $wrong] == 0 && [llength $unknown] == 0}] $detail
 
 # ----------------------------------------------------------------------------
 # Slices at the top

@@ -3,15 +3,18 @@
 # ============================================================================
 
 source flow/kit.tcl
+source scripts/annotation.tcl
 suppress_msg 1212
 
 set corner   $::env(CORNER)
 set design   $::env(DESIGN)
 set limit_ps $::env(LIMIT_PS)
 
-foreach name {NETLIST SPEF SDC} {
-    if {![file exists $::env($name)]} {
-        puts "clock_slew: FAIL, no file $::env($name) ($name)"
+# A % in the SPEF's path stands for the corner (ss, tt or ff)
+set spef [string map [list % [string tolower $corner]] $::env(SPEF)]
+foreach file [list $::env(NETLIST) $spef $::env(SDC)] {
+    if {![file exists $file]} {
+        puts "clock_slew: FAIL, no file $file"
         exit 1
     }
 }
@@ -35,19 +38,13 @@ link_design $design
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+read_spef $spef
 
-# Every driver must carry the layout's parasitics
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    puts "clock_slew: FAIL, unreadable annotation report: $annotation"
+if {[catch {missing_parasitics} result]} {
+    puts "clock_slew: FAIL, $result"
     exit 1
 }
-if {$missing || $partial} {
-    puts "clock_slew: FAIL, $missing drivers without parasitics and $partial partly without"
-    exit 1
-}
+lassign $result missing partial
 
 # ----------------------------------------------------------------------------
 # Clock network
@@ -60,7 +57,7 @@ if {$missing || $partial} {
 # registers, latches, macros and blocks end it.
 proc ends_clock {cell} {
     set master [get_property $cell ref_name]
-    return [expr {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]
+    return [expr {[regexp {^(DFF|SDF|DHL|DLL)} $master]
                   || ![string match *_ASAP7_75t_* $master]}]
 }
 
@@ -71,7 +68,7 @@ set queue {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         set net [get_nets -quiet [get_full_name $source]]
-        if {$net eq ""} {
+        if {$net in {"" NULL}} {
             puts "clock_slew: FAIL, no net at clock source [get_full_name $source]"
             exit 1
         }
@@ -81,6 +78,9 @@ foreach clock [all_clocks] {
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if {$net in {"" NULL}} {
+        continue
+    }
     foreach pin [get_pins -quiet -of_objects $net] {
         set name [get_full_name $pin]
         if {[dict exists $visited $name]} {
@@ -94,17 +94,32 @@ while {[llength $queue]} {
         set master [get_property $cell ref_name]
         if {[string match ICG* $master]} {
             if {[get_property $pin lib_pin_name] eq "CLK"} {
-                lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
+                lappend queue [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
             }
         } elseif {[ends_clock $cell]} {
             incr sinks
         } else {
             foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                lappend queue [get_nets -of_objects $output]
+                lappend queue [get_nets -quiet -of_objects $output]
             }
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Every driver of the clock network must carry the layout's parasitics in
+# full. Elsewhere a partly annotated net, such as a port net whose SPEF
+# nodes the reader misses, is only counted.
+set clock_missing {}
+foreach name [concat $missing $partial] {
+    if {[dict exists $visited $name]} {
+        lappend clock_missing $name
+    }
+}
+set other [expr {[llength $missing] + [llength $partial] - [llength $clock_missing]}]
 
 # ----------------------------------------------------------------------------
 # Slews
@@ -128,11 +143,17 @@ foreach row $rows {
     }
 }
 
-puts "Clock slew of $design, corner $corner, [file tail $::env(SDC)], [file tail $::env(SPEF)]"
+puts "Clock slew of $design, corner $corner, [file tail $::env(SDC)], [file tail $spef]"
 puts [format "%d clock pins, %d register and macro clock pins, limit %.0f ps" [llength $rows] $sinks $limit_ps]
 puts [format "%-60s %-28s %s" Pin Cell "Slew (ps)"]
 foreach row [lrange $rows 0 9] {
     puts [format "%-60s %-28s %8.1f" {*}$row]
+}
+puts "$other drivers off the clock network are without parasitics or partly without"
+if {[llength $clock_missing]} {
+    puts "clock_slew: FAIL, [llength $clock_missing] clock drivers without parasitics\
+          ([join [lrange $clock_missing 0 4] {, }])"
+    exit 1
 }
 if {[llength $unread]} {
     puts "clock_slew: FAIL, no slew at [llength $unread] pins [lrange $unread 0 4]"

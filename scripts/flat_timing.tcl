@@ -3,12 +3,16 @@
 # ============================================================================
 
 source flow/kit.tcl
+source scripts/annotation.tcl
 suppress_msg 1212
 
 set corner $::env(CORNER)
 set design $::env(DESIGN)
 
-foreach file [concat $::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $::env(SDC)] {
+# A % in a SPEF's path stands for the corner (ss, tt or ff)
+set top_spef   [string map [list % [string tolower $corner]] $::env(TOP_SPEF)]
+set block_spef [string map [list % [string tolower $corner]] $::env(BLOCK_SPEF)]
+foreach file [concat $::env(NETLISTS) $top_spef $block_spef $::env(SDC)] {
     if {![file exists $file]} {
         puts "flat_timing: FAIL, no file $file"
         exit 1
@@ -35,22 +39,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-read_spef $::env(TOP_SPEF)
+read_spef $top_spef
 set instances $::env(BLOCK_INSTANCES)
 foreach instance $instances {
     if {[get_cells -quiet $instance] eq ""} {
         puts "flat_timing: FAIL, no instance $instance"
         exit 1
     }
-    read_spef -path $instance $::env(BLOCK_SPEF)
+    read_spef -path $instance $block_spef
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    puts "flat_timing: FAIL, unreadable annotation report: $annotation"
+if {[catch {missing_parasitics} result]} {
+    puts "flat_timing: FAIL, $result"
     exit 1
 }
+lassign $result missing partial
 
 # ----------------------------------------------------------------------------
 # Slack
@@ -63,7 +66,10 @@ set hold_tns  [total_negative_slack -min]
 
 puts "Flat timing of $design with [llength $instances] blocks, corner $corner, [file tail $::env(SDC)]"
 puts "Netlists: $::env(NETLISTS)"
-puts "Parasitics: $::env(TOP_SPEF), $::env(BLOCK_SPEF) at $instances"
+puts "Parasitics: $top_spef, $block_spef at $instances"
+# A partly annotated net, such as a port net whose SPEF nodes the reader
+# misses, is counted but does not fail the run
+puts "[llength $missing] drivers without parasitics, [llength $partial] partly without"
 puts [format "%-8s %12s %12s" Check "WNS (ps)" "TNS (ps)"]
 puts [format "%-8s %12.1f %12.1f" setup $setup $setup_tns]
 puts [format "%-8s %12.1f %12.1f" hold $hold $hold_tns]
@@ -74,8 +80,8 @@ report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -fields {slew cap} -digits 1
 
 set failures {}
-if {$missing || $partial} {
-    lappend failures "$missing drivers without parasitics and $partial partly without"
+if {[llength $missing]} {
+    lappend failures "[llength $missing] drivers without parasitics ([join [lrange $missing 0 4] {, }])"
 }
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
     lappend failures "no constrained path"

@@ -225,7 +225,7 @@ def read_report(path):
         elif index == "out":
             entry["out"] = int(inversion)
         elif index.isdigit() and int(index) == len(entry["members"]):
-            entry["members"].append((instance.replace("\\", ""), int(inversion)))
+            entry["members"].append(([instance.replace("\\", "")], int(inversion)))
         else:
             raise CheckError(f"{path}:{number}: index out of order in '{line}'")
     for chain, entry in chains.items():
@@ -248,7 +248,7 @@ def expand(chains, block_reports):
             raise CheckError(f"chain {chain} runs through {instance} chain {block_chain}, which no block report has")
         inner = block_reports[block_chain]
         expanded[chain] = {
-            "members": [(f"{instance}.{name}", inversion) for name, inversion in inner["members"]],
+            "members": [([instance] + path, inversion) for path, inversion in inner["members"]],
             "out": inner["out"],
         }
     return expanded
@@ -259,11 +259,12 @@ def expand(chains, block_reports):
 # ----------------------------------------------------------------------------
 
 def reference(path):
-    """Hierarchical reference to an instance, each level escaped."""
-    return ".".join("\\" + part + " " for part in path.split("."))
+    """Hierarchical reference to an instance, each level escaped, since
+    flattened names hold dots and brackets."""
+    return ".".join("\\" + part + " " for part in path)
 
 
-def write_testbench(path, top, ports, chains, clocks, high, seed):
+def write_testbench(bench_path, top, ports, chains, clocks, high, seed):
     scan_width = ports.get("scan_in", (None, 0))[1]
     if "scan_in" not in ports or "scan_out" not in ports or "scan_en" not in ports:
         raise CheckError(f"{top} has no scan_in, scan_out or scan_en port")
@@ -286,6 +287,7 @@ def write_testbench(path, top, ports, chains, clocks, high, seed):
     for chain in chains:
         bits = "".join(generator.choice("01") for _ in range(cycles))
         lines.append(f"  reg [{cycles - 1}:0] pattern{chain} = {cycles}'b{bits[::-1]};")
+        lines.append(f"  integer output_errors{chain} = 0;")
     lines.append("")
 
     lines.append("  initial begin")
@@ -319,10 +321,11 @@ def write_testbench(path, top, ports, chains, clocks, high, seed):
         lines.append("    integer wrong;")
         lines.append("    begin")
         lines.append("      wrong = 0;")
-        for index, (instance, inversion) in enumerate(entry["members"]):
+        for index, (path, inversion) in enumerate(entry["members"]):
+            instance = "/".join(path)
             bit = length - 1 - index
             expected = f"~(pattern{chain}[{bit}] ^ 1'b{inversion})"
-            lines.append(f"      if (dut.{reference(instance)}.QN !== {expected}) begin")
+            lines.append(f"      if (dut.{reference(path)}.QN !== {expected}) begin")
             lines.append(f"        if (wrong == 0) $display(\"SCAN FAIL chain {chain} first wrong state at index {index} {instance}\");")
             lines.append("        wrong = wrong + 1;")
             lines.append("      end")
@@ -338,7 +341,8 @@ def write_testbench(path, top, ports, chains, clocks, high, seed):
         lines.append(f"    if (edges == {length}) check_chain{chain};")
         lines.append(f"    if (edges >= {length} && edges < {length + EXTRA_BITS} &&")
         lines.append(f"        scan_out[{chain}] !== (pattern{chain}[edges - {length}] ^ 1'b{entry['out']})) begin")
-        lines.append(f"      $display(\"SCAN FAIL chain {chain} output bit %0d after %0d edges\", edges - {length}, edges);")
+        lines.append(f"      if (output_errors{chain} < 5) $display(\"SCAN FAIL chain {chain} output bit %0d after %0d edges\", edges - {length}, edges);")
+        lines.append(f"      output_errors{chain} = output_errors{chain} + 1;")
         lines.append("      errors = errors + 1;")
         lines.append("    end")
         lines.append(f"    scan_in[{chain}] <= pattern{chain}[edges];")
@@ -351,7 +355,7 @@ def write_testbench(path, top, ports, chains, clocks, high, seed):
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
-    with open(path, "w") as handle:
+    with open(bench_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 

@@ -8,8 +8,7 @@ module xprop_tb;
 
   import trg_pkg::*;
 
-  // Minimum reset length and zeroing walk of the Saltarello-TRG Interface,
-  // section 2.2, and Specification, section 4.5
+  // Minimum reset length and zeroing walk
   localparam realtime SMP_PERIOD   = 0.941;
   localparam realtime REG_PERIOD   = 5.0;
   localparam realtime RESET_LENGTH = 20.0;
@@ -94,7 +93,8 @@ module xprop_tb;
   end
 
   // Register accesses once the walk is over: enable the trigger on any
-  // violation, narrow the windows of slice 0 and read its status
+  // violation, narrow the windows of slice 0, and read its status and a
+  // bin of each histogram, which the walk must have zeroed
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data);
     @(posedge clk_reg);
     reg_req   <= 1'b1;
@@ -102,6 +102,9 @@ module xprop_tb;
     reg_addr  <= address;
     reg_wdata <= data;
     wait (reg_ack === 1'b1);
+    if (!write) begin
+      check("reg_rdata", reg_rdata);
+    end
     @(posedge clk_reg);
     reg_req   <= 1'b0;
     reg_we    <= 1'bx;
@@ -120,6 +123,8 @@ module xprop_tb;
     end
     access(1'b1, 16'h0004, 32'h0000_0001);
     access(1'b0, 16'h1040, 32'h0);
+    access(1'b0, 16'h1880, 32'h0);
+    access(1'b0, 16'h1C80, 32'h0);
     access(1'b0, 16'h0038, 32'h0);
     accesses_done = 1'b1;
   end

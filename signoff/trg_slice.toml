@@ -3,7 +3,8 @@ design = "designs/trg_slice.json"
 
 [files]
 synth = "build/trg_slice/1_synth.v"
-odb = "build/trg_slice/3_3_detail_place.odb"
+odb = "build/trg_slice/6_final.odb"
+gds = "build/trg_slice/6_final.gds"
 
 [[mode]]
 name = "func"

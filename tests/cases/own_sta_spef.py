@@ -44,14 +44,15 @@ def net(name, driver, loads, cap=1.0, res=20.0):
     return text + "*END\n"
 
 
-def leaf(clock_cap=1.0, data_res=20.0, data_cap=1.0):
+def leaf(clock_cap=1.0, data_res=20.0, data_cap=1.0, with_gated_clock=True):
     text = HEAD.format(design="own_leaf", ports="clk I\nscan_en I\nenable I\nd I\nq O")
     text += net("clk", "clk", ["ckbuf:A"])
     text += net("scan_en", "scan_en", ["gate:SE", "r0:SE", "r1:SE"])
     text += net("enable", "enable", ["gate:ENA"])
     text += net("d", "d", ["r0:D", "r0:SI"])
     text += net("clk_buf", "ckbuf:Y", ["gate:CLK", "r0:CLK"], cap=clock_cap)
-    text += net("clk_gated", "gate:GCLK", ["r1:CLK"])
+    if with_gated_clock:
+        text += net("clk_gated", "gate:GCLK", ["r1:CLK"])
     text += net("n0", "r0:QN", ["i0:A"], cap=data_cap, res=data_res)
     text += net("n1", "i0:Y", ["r1:D", "r1:SI"])
     text += net("q_n", "r1:QN", ["i1:A"])
@@ -74,11 +75,13 @@ def top():
     return text
 
 
-# Good parasitics, a clock net of 300 fF a node, and a data net of 20 kohm
+# Good parasitics, a clock net of 300 fF a node, a data net of 20 kohm, and
+# a gated clock net left out
 cases = {
     "own_sta_leaf.spef": leaf(),
     "own_sta_leaf_slow_clock.spef": leaf(clock_cap=300.0),
     "own_sta_leaf_slow_data.spef": leaf(data_res=20000.0, data_cap=40.0),
+    "own_sta_leaf_missing.spef": leaf(with_gated_clock=False),
     "own_sta_top.spef": top(),
 }
 for name, text in cases.items():

@@ -51,3 +51,11 @@ if {[$block getName] eq "trg_slice"} {
     $block setDieArea $outline
     set die [$block getDieArea]
 }
+
+# Hold buffers, for a run with a limit on their area
+set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+for {set index 0} {$index < 200} {incr index} {
+    set inst [odb::dbInst_create $block $buffer hold_planted$index]
+    $inst setLocation [$die xMin] [$die yMin]
+    $inst setPlacementStatus PLACED
+}

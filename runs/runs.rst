@@ -1,0 +1,47 @@
+..
+   ============================================================================
+   runs.rst : table of the flow and sign-off runs
+   ============================================================================
+
+=====================================
+Saltarello-TRG Runs
+=====================================
+
+1 Run table
+===========
+
+Every run that decided something is listed below, failed ones too. Timing is
+at SS (0.63 V, 100 C) for setup and at FF for hold unless the record says
+otherwise. WNS and TNS are in ps, overflow is the global router's count of
+overflowed edges, DRC is the router's marker count, and area is standard-cell
+area without fill and taps.
+
+.. table:: Runs
+
+   ===== ============================ ========================= ========= ========= ======== ======== ===== ============
+   Run   Name                         Stage reached             WNS       TNS       Hold     Overflow DRC   Area (um2)
+   ===== ============================ ========================= ========= ========= ======== ======== ===== ============
+   S1    first slice synthesis        synthesis, 5 variants     +257      0         n/a      n/a      n/a   3,278
+   S2    first slice placement        detailed placement        -117.6    -486.6    +13.4    n/a      n/a   3,220
+   S3    slice to GDS                 sign-off                  +62.3     0         +11.5    0        0     4,041
+   T1    first top placement          detailed placement        -370.6    -2,820.9  +22.3    n/a      n/a   2,386
+   T2    top on routed slice views    global route              -55.2     -1,600    -68.3    0        n/a   2,397
+   F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
+   ===== ============================ ========================= ========= ========= ======== ======== ===== ============
+
+The top's areas count its own cells only. S2, T1 and T2 time the flow's
+constraints with ideal (S2, T1) or built (T2, after the clock tree's repair)
+clocks and estimated wires. S3's
+figures are the sign-off command's, with extracted parasitics.
+
+2 Records
+=========
+
+* S1: s1_slice_synthesis.rst
+* S2: s2_slice_placement.rst
+* S3: s3_slice_gds.rst
+* T1 and T2: t1_top_placement.rst
+* F1: f1_bench_mutants.rst
+
+The sign-off figures of the last recorded run are in signoff.csv, written by
+``signoff run signoff/trg_slice.toml --record``.
