@@ -10,15 +10,18 @@ Saltarello-TRG Design Review
 1 Review
 ========
 
-The architecture of Saltarello-TRG was reviewed against its requirements by
-reviewers who had no part in it. They worked concrete cases through it and
-recomputed its budgets, and each finding below is shown by a failing case. A
-second review of the architecture found five more cases (R2-1 to R2-5).
+The architecture of Saltarello-TRG was checked against its requirements by
+working concrete cases through it and recomputing its budgets. Each finding
+below is shown by a failing case. A second pass over the architecture gave
+five more cases (R2-1 to R2-5).
 
 Each fix is given as the Saltarello-TRG Specification and the Saltarello-TRG
-Interface now state it, cited below as Specification and Interface. A finding
-is open while its fix is missing from those documents, planned while its test
-or run has not been run, and passed once the named run has passed.
+Interface now state it, cited below as Specification and Interface. Runs are
+named as in the Saltarello-TRG Runs table, and ``+test=NAME`` is a run of the
+top-level testbench. A finding is passed once the runs that cover it have
+passed. It stays open while its fix is missing from those documents, while a
+covering run has failed, or while a level has not reached the stage that the
+run needs. Where the two levels differ, the state is given for each.
 
 2 Findings
 ==========
@@ -28,7 +31,7 @@ covers it.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 6 30 7 30 20 7
+   :widths: 6 27 7 30 18 12
 
    * - ID
      - Failing case
@@ -47,7 +50,7 @@ covers it.
        is forwarded (Specification, section 4.5).
      - ``+test=histogram`` (bins 2k and 2k+1 on alternate cycles, one bin on
        consecutive cycles, every count read back and compared with the model)
-     - planned
+     - passed in F1 (``+test=histogram``)
    * - DR-2
      - A steady input adds one count a cycle to one bin, so a 32-bit bin
        wraps after 2^32 / 1.0625 GHz = 4.04 s. The running mode then freezes
@@ -58,7 +61,7 @@ covers it.
        (Specification, section 4.5, and Interface, section 6.3).
      - ``+test=aging`` (AGING lowered by register, counts, modes and levels
        checked before and after a walk)
-     - planned
+     - passed in F1 (``+test=aging``)
    * - DR-3
      - A is channel 0 at lane 5 and B is channel 1 at lanes 2 and 11 of one
        cycle. With one event per slice and cycle the top sees only B at lane
@@ -70,23 +73,23 @@ covers it.
        that position, lower channel first at one position, and the Boolean
        mode holds a channel active for at least 16 samples (Specification,
        section 5.1, and Interface, sections 5 and 7).
-     - ``+test=trigger_ab`` (this pattern) and ``+test=trigger_bool``
-       (coincidence across the cycle boundary)
-     - planned
+     - ``+test=trigger`` (this pattern, and a Boolean coincidence across the
+       cycle boundary)
+     - passed in F1 (``+test=trigger``)
    * - DR-4
      - With both resets at minimum length from a random start, the register
        side holds a request with random address and data. The sample side
        leaves reset first, sees the request and writes a random register.
      - serious
      - The register reset is synchronized into the sample domain, and no
-       access starts while either domain is in reset (Specification, section
-       3, and Interface, section 2.2). The minimum length of 20 ns is given,
-       but the Specification, section 3, does not yet derive it from the
-       reset depth and both reset pipelines.
+       access starts while either domain is in reset. The minimum length of
+       20 ns is derived from the reset depths and the time each domain needs
+       to see the other's handshake level low (Specification, section 3, and
+       Interface, section 2.2).
      - ``+test=resets`` (each reset alone in mid-traffic, both together from a
        random start, an access in the first cycle after each reset) and
        ``+test=reset_xfer`` (release in each cycle of a register transfer)
-     - open
+     - passed in F1 (``+test=resets``, ``+test=reset_xfer``)
    * - DR-5
      - After power-up or reset the bins hold old contents, and in a
        four-state simulation the unknown reaches ``trg_rec_valid``. A clear
@@ -96,43 +99,48 @@ covers it.
        walk of 128 cycles. AUTO takes effect only after the walk, once both
        mode counts reach MODE_MIN (Specification, section 4.5, and
        Interface, section 8).
-     - Four-state reset run (Icarus) and ``+test=histogram`` (clear in
-       mid-traffic)
-     - planned
+     - ``make own-xprop`` (four-state reset run of the RTL in Icarus) and
+       ``+test=histogram`` (clear in mid-traffic)
+     - passed in F1 (``+test=histogram``) and in ``make own-xprop``
    * - DR-6
      - With ``scan_en`` held at 1, OpenSTA passes no clock edge through a
        clock gate whose test enable is 1, so the flow never repairs hold on
        scan hops into gated registers. Sign-off times them at FF with 5 ps
        and finds them only at the end.
      - serious
-     - Not yet stated. The flow is to time one SDC with ``scan_en`` free,
-       while sign-off keeps the case-analysed ``func`` and ``shift`` modes of
-       the Specification, section 2.
+     - The flow times one SDC for each level with ``scan_en`` free, so that
+       repair sees the scan hops into gated registers. Sign-off keeps the
+       case-analysed ``func`` and ``shift`` modes (Specification, sections 2
+       and 10.3).
      - First full pass sign-off (shift-mode hold at FF, each level)
-     - open
+     - slice passed in S3 (shift-mode hold at FF, one of 36 slack items), top
+       open because it is not yet routed
    * - DR-7
      - At an estimated 12.5 mW a slice, about 1.1 W/mm2 over the die, point
        feeds on a 50 um pitch drop about 2.5% at the top, over a 2.0% share,
        while the slice drops about 0.2%.
      - serious
      - The locked sign-off limits give 0.5% to the slice and 2.5% to the top.
-       The pad-sized M9 feeds at a pitch of 50 um or less for each rail are
-       not yet stated in the Specification.
+       The top is fed through 16 um pads on M9, one for each rail in every
+       column and row of at most 50 um (Specification, section 9.2).
      - First full pass sign-off (ir check, each level)
-     - open
+     - open, slice drop 0.763% (VDD) and 0.777% (VSS) against 0.5% in S3, top
+       not measured
    * - DR-8
      - The slice's 3% ECO allowance is about 720 cells. The added 5 ps of hold
        uncertainty reopens about a third of the repaired hold endpoints, flat
        timing reads block hold 4 to 6 ps worse, and every net between 120 and
        160 ps needs a resize.
      - serious
-     - Not yet stated. The base repair is to cover the flat-timing difference,
-       and the Specification is to derive its slew and hold repair margins
-       from the first routed run's counts, so that the ECO fits in 3% of cells
-       and under 8% hold-buffer area.
+     - The base repair margins are derived from the first routed run's counts
+       of nets between 120 ps and 160 ps and of hold endpoints under 5 ps at
+       FF, so that they fit in half of the 3% allowance. The hold margin
+       starts at 15 ps to cover the flat-timing difference, and hold buffers
+       stay under 8% of the cell area (Specification, section 10.4).
      - First full pass (nets over 120 ps and hold endpoints within 5 ps, each
        level) and the flat timing run
-     - open
+     - slice counted in S3 (342 data nets over 120 ps and no hold endpoint
+       under +5 ps at FF, against 948 cells), top open
    * - DR-9
      - A crossing found at lane 0 lies after lane 15 of the previous cycle,
        but lane and eighth alone place it 16 samples late.
@@ -142,7 +150,7 @@ covers it.
        (Interface, section 4).
      - ``+test=edges`` (edge across the cycle boundary) and
        ``+test=records`` (record time checked)
-     - planned
+     - passed in F1 (``+test=edges``, ``+test=records``)
    * - DR-10
      - A stored comparison of lane 15 against the old level makes a false
        crossing at lane 0 under the new one.
@@ -152,7 +160,7 @@ covers it.
        crossing and the open crossing is cleared (Specification, sections 4.1
        and 4.3).
      - ``+test=edges`` (level change while the signal sits at the level)
-     - planned
+     - passed in F1 (``+test=edges``)
    * - DR-11
      - After an invalid cycle a run length restarting at 0 checks the next
        edge against the wrong class.
@@ -161,7 +169,7 @@ covers it.
        The next edge is measured and counted but not checked (Specification,
        section 4.3).
      - ``+test=edges`` (``smp_valid`` low in the middle of an edge)
-     - planned
+     - passed in F1 (``+test=edges``)
    * - DR-12
      - Joining each low crossing to the next high crossing pairs a runt's
        crossing with a later edge, and a dip below the high level makes a
@@ -171,7 +179,7 @@ covers it.
        opening crossing of the same direction, which is cleared on close.
        Runts and dips make no edge (Specification, section 4.3).
      - ``+test=edges`` (a runt and a dip)
-     - planned
+     - passed in F1 (``+test=edges``)
    * - DR-13
      - A fixed lane sees one phase of a 1010 pattern whose period divides 16,
        so one histogram stays empty.
@@ -181,15 +189,16 @@ covers it.
        first below it (Specification, section 4.5).
      - ``+test=histogram`` (8.5 Gb/s 1010 pattern, levels converging to its
        own levels)
-     - planned
+     - passed in F1 (``+test=histogram``)
    * - DR-14
      - The platform Verilog of ``fakeregfile_128x64`` is single-port, and both
        macro models OR their writes.
      - minor
-     - Not yet stated. The project is to use its own macro models with the
-       LEF's pins and plain masked writes.
+     - The project uses its own macro models, with the pins of the kit's LEF
+       and plain masked writes, in every simulation (Specification, section
+       11).
      - Sign-off gatesim and macros checks in the first full pass
-     - open
+     - passed in S3 (gatesim with the project's models, macros check)
    * - DR-15
      - Units behind an extra reset stage leave reset after the first samples
        and ``cfg`` transfer have been accepted.
@@ -198,14 +207,15 @@ covers it.
        of the sample domain is in reset, and ``cfg_req`` is held until
        ``cfg_ack`` (Interface, sections 2.2 and 7).
      - ``+test=resets`` (register access in the first cycle after each reset)
-     - planned
+       and ``+test=reset_xfer`` (release in each cycle of a register transfer)
+     - passed in F1 (``+test=resets``, ``+test=reset_xfer``)
    * - DR-16
      - A register gated by its write strobe never sees its synchronous reset.
      - minor
      - A register behind a clock gate takes its reset through the gate's
        enable (Specification, section 3).
-     - Four-state reset run (Icarus)
-     - planned
+     - ``make own-xprop`` (four-state reset run of the RTL in Icarus)
+     - passed in ``make own-xprop``
    * - DR-17
      - The drop count can wrap in 0.5 s, and a record removed at its low-word
        read can be overwritten before its high word is read.
@@ -215,7 +225,7 @@ covers it.
        an empty buffer captures 0, and a repeated REC_HI read removes nothing
        (Interface, section 6.4).
      - ``+test=records`` (full buffer read while a record arrives every cycle)
-     - planned
+     - passed in F1 (``+test=records``)
    * - DR-18
      - Moving a window from [40, 60] to [80, 120] through two registers
        passes through [80, 60] for one access, and every edge of the class
@@ -225,7 +235,7 @@ covers it.
        LEVELS, so one write changes each pair (Interface, sections 6.3
        and 8).
      - ``+test=edges`` (window change in mid-traffic)
-     - planned
+     - passed in F1 (``+test=edges``)
    * - DR-19
      - At 8.5 Gb/s any jitter lets a ninth edge into a cycle near lane 0.
      - minor
@@ -234,24 +244,26 @@ covers it.
        edge's run (Specification, sections 4.3 and 4.4).
      - ``+test=edges`` (more edges in a cycle than slots) and
        ``+test=workload`` (edges per cycle)
-     - planned
+     - passed in F1 (``+test=edges``, ``+test=workload``)
    * - DR-20
      - Two 33.6 um histogram macros with halos need 71 to 87 um of one edge,
        more than half of a 130 um slice.
      - minor
-     - Not yet stated. One macro is to stand against each side edge, mirrored
-       to face the logic.
-     - Slice floorplan (picture and macro orientation check)
-     - open
+     - One macro stands against each side edge, the west one mirrored (MY),
+       so both pin edges face the logic (Specification, section 8.2).
+     - Slice floorplan check (macro orientation and keep-outs) and picture
+     - passed in S2 and S3 (floorplan check)
    * - DR-21
      - A bottom-up count of the first architecture gave about 4,500 top cells
        against the planned 13,000.
      - minor
-     - Not yet stated. The Specification is to carry a unit table for the top
-       with counts from the first synthesis, and a corrected planned size if
-       the top stays short with all its function, never padding.
+     - The Specification carries a unit table of the top with the counts of
+       the first top synthesis. The top's planned size is corrected to its
+       measured count, and no logic is added to reach a size (Specification,
+       section 7.2).
      - First synthesis cell count (sign-off size check)
-     - open
+     - passed in S1 and T1 (15,952 top cells synthesized, planned size
+       corrected in Specification, section 7)
    * - R2-1
      - With the mid level at 128 from the register levels, a signal between
        150 and 230 fills only the top histogram and AUTO never engages. With
@@ -262,8 +274,8 @@ covers it.
      - The mid level is (min + max + 1) / 2 of the chosen lane's samples over
        each window of 4096 cycles, independent of modes and levels
        (Specification, section 4.5).
-     - ``+test=histogram`` (signal between 150 and 230 with AUTO set)
-     - planned
+     - ``+test=levels`` (signal between 150 and 230 with AUTO set)
+     - passed in F1 (``+test=levels``)
    * - R2-2
      - The low level in use moves from 100 to 98 between cycles while the
        held sample is 99. The crossing of the low level is found under
@@ -275,18 +287,18 @@ covers it.
        unknown, and the levels travel with their samples (Specification,
        sections 4.1 and 4.3).
      - ``+test=edges`` (level change during an edge)
-     - planned
+     - passed in F1 (``+test=edges``)
    * - R2-3
      - The port budgets had no clock reference. Read from the clock pin with a
        tree balanced to the registers, the insertion delay is counted twice
        against the 301 ps that the record output has inside the block.
      - serious
      - Every port budget counts from the mean clock arrival at the block's
-       registers (Interface, section 2), which the SDC is to express with
-       ``at_mean_arrival``. The arrivals per corner for the neighbouring
-       blocks are not yet stated in the Specification or integration notes.
+       registers, which the SDC sets with ``at_mean_arrival`` (Specification,
+       section 10, and Interface, section 2).
      - First full pass sign-off (clocks and sdc checks)
-     - open
+     - open, the insertion delay at each corner for neighbouring blocks is
+       not yet measured at the top
    * - R2-4
      - Run length had no defined end points. Measured from close to close, a
        2.2-sample edge after a one-bit run reads 3.2 samples and is checked
@@ -295,7 +307,7 @@ covers it.
      - The run length runs from the opening crossing of the previous edge to
        the opening crossing of this edge (Specification, section 4.3).
      - ``+test=edges`` (slow edge after a one-bit run)
-     - planned
+     - passed in F1 (``+test=edges``)
    * - R2-5
      - A-then-B did not say what a refused B or a repeated A does.
      - minor
@@ -303,6 +315,6 @@ covers it.
        pending A whether or not the trigger is accepted. A violation that
        matches both is taken as B and then as A (Specification, section 5.1,
        and Interface, section 8).
-     - ``+test=trigger_ab`` (B refused by ``trg_holdoff``, A repeated inside
+     - ``+test=trigger`` (B refused by ``trg_holdoff``, A repeated inside
        the window)
-     - planned
+     - passed in F1 (``+test=trigger``)
