@@ -824,8 +824,10 @@ strap. The table below gives the feeds of the first top placement.
    ======================================== ======================
 
 The feed points are written by ``flow/top_feeds.tcl`` from the top's grid into
-the sign-off configuration. The drop has not yet been measured at either
-level.
+the sign-off configuration. The slice's drop was measured in the first
+routed run (run S3) at VDD 0.763% and VSS 0.777% against its 0.5% share,
+highest at the east histogram macro, whose M4 rails are fed only through the
+M5 straps. The top's drop has not been measured.
 
 10 Timing budgets
 =================
@@ -838,14 +840,15 @@ block that owns the port, which the SDC sets with ``at_mean_arrival``. A
 neighbouring block therefore needs this block's insertion delay at each
 corner to place its own launch and capture edges. The table below gives the
 insertion delays, from the clock port to the mean arrival at the registers.
-They are to be measured in the first routed run of each level.
+The slice's figure at SS comes from its first routed run (run S3), and the
+rest are to be measured in the first routed run of each level.
 
 .. table:: Insertion delay
 
    ================== =========== ================= ================= =================
    Level              Clock       SS                TT                FF
    ================== =========== ================= ================= =================
-   ``trg_slice``      ``clk_smp`` to be measured    to be measured    to be measured
+   ``trg_slice``      ``clk_smp`` 257 ps            to be measured    to be measured
    ``saltarello_trg`` ``clk_smp`` to be measured    to be measured    to be measured
    ``saltarello_trg`` ``clk_reg`` to be measured    to be measured    to be measured
    ================== =========== ================= ================= =================
@@ -897,8 +900,8 @@ distribution instead of buffer chains.
 
 The production stepping adds 5 ps of hold uncertainty and lowers the data
 slew limit from 160 ps to 120 ps, and its ECO may change at most 3% of the
-standard cells of each level. That allowance is about 870 cells in the slice
-(29,050 cells at the first slice placement) and about 540 at the top (17,957
+standard cells of each level. That allowance is 948 cells in the slice
+(31,610 cells in its first routed run, run S3) and about 540 at the top (17,957
 cells at the first top placement). Hold buffers must stay under 8% of the
 cell area (Saltarello-TRG Design Review, DR-8).
 

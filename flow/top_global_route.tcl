@@ -1,5 +1,5 @@
 # ============================================================================
-# top_global_route.tcl : global routes and repair on them
+# top_global_route.tcl : global routes of the top
 # ============================================================================
 
 set corners {ss ff}
@@ -16,22 +16,6 @@ set stage      $::env(STAGE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
-
-# ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair.rpt
 
 global_connect
 check_supply_pins
