@@ -46,8 +46,8 @@ measured it. The runs are described in `runs/runs.rst`.
 | Hold buffers after the ECO | under 8% of cell area | 3.44% before any ECO | S3, own check |
 
 The figures come from the runs recorded in `runs/`, made on the files that
-commit 2cf4916 holds; later commits changed documents and tests only, apart
-from the top's route script if `runs/t1_top_placement.rst` says so.
+commit 2cf4916 holds. Later commits changed documents, tests and the list of
+open items only.
 No ECO has been run, and the production stepping's limits (10 ps hold
 uncertainty, 120 ps data slew) have not been applied.
 
