@@ -26,12 +26,14 @@ area without fill and taps.
    S3    slice to GDS                 sign-off                  +62.3     0         +11.5    0        0     4,041
    T1    first top placement          detailed placement        -370.6    -2,820.9  +22.3    n/a      n/a   2,386
    T2    top on routed slice views    global route              -55.2     -1,600    -68.3    0        n/a   2,397
+   T3    top detailed route           detailed route, stopped   -167.3    -20,196   -133.1   0        889   2,397
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
 The top's areas count its own cells only. S2, T1 and T2 time the flow's
 constraints with ideal (S2, T1) or built (T2, after the clock tree's repair)
-clocks and estimated wires. S3's
+clocks and estimated wires, and T3 the global route's parasitics with its
+router count stopped in the third pass. S3's
 figures are the sign-off command's, with extracted parasitics.
 
 2 Records
@@ -40,7 +42,7 @@ figures are the sign-off command's, with extracted parasitics.
 * S1: s1_slice_synthesis.rst
 * S2: s2_slice_placement.rst
 * S3: s3_slice_gds.rst
-* T1 and T2: t1_top_placement.rst
+* T1, T2 and T3: t1_top_placement.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the last recorded run are in signoff.csv, written by

@@ -3,9 +3,9 @@
    t1_top_placement.rst : top placement and clock tree
    ============================================================================
 
-==========================================
-Runs T1 and T2: Top Placement and Clock Tree
-==========================================
+==================================================
+Runs T1 to T3: Top Placement, Clock Tree and Route
+==================================================
 
 Run T1 placed the top on views of the placed slice (64.53 x 129.06 um), in a
 die of 329.184 x 162.270 um with channels of 10.206 um. Early sign-off passed
@@ -41,3 +41,11 @@ buffers that balance the top's registers to the slices' insertion landed on
 the ungated branch only, so the top's registers spread from 296 to 723 ps,
 and the slices' clock pins saw 256 ps of slew against 80 ps. Each clock-gate
 subtree needs balancing at its own root before the next route.
+
+Run T3 dropped the repair from the global-route stage, which then finished
+with no overflow on M1 to M7 (268,855 um of wire, 8 minutes), at SS setup
+-167.3 ps and hold -133.1 ps on global-route parasitics. Detailed route ran
+two passes (7,547 then 1,158 violations, 37 minutes at 6 threads on a shared
+machine) and was stopped in its third pass (889 violations at 60%) for want
+of time. No top GDS exists yet. The next attempt needs about 1 h 45 min after
+global route, with the clock tree balanced first.

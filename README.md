@@ -16,7 +16,8 @@ top level `saltarello_trg`.
 
 The design is **not signed off**. The slice is routed to GDS and has had a
 whole sign-off run, and the top level has its chains stitched, a clock tree
-and a global route with no overflow.
+and a global route with no overflow; its detailed route was stopped in the
+third pass for want of time.
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -46,8 +47,9 @@ measured it. The runs are described in `runs/runs.rst`.
 | Hold buffers after the ECO | under 8% of cell area | 3.44% before any ECO | S3, own check |
 
 The figures come from the runs recorded in `runs/`, made on the files that
-commit 2cf4916 holds. Later commits changed documents, tests and the list of
-open items only.
+commit 2cf4916 holds, and run T3 on those of commit 6000ba2, which drops the
+repair from the top's global-route stage. Other later commits changed
+documents, tests and the list of open items only.
 No ECO has been run, and the production stepping's limits (10 ps hold
 uncertainty, 120 ps data slew) have not been applied.
 
