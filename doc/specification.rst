@@ -741,13 +741,26 @@ The slice's tree has a BUFx12f root and BUFx4, BUFx8 and BUFx12f buffers over
 clusters of up to 20 sinks within 40 um. The histogram macros' clock pins are
 taken off the net before the tree is built, and each is then driven by a
 buffer of its own beside the nearest leaf buffer, from that leaf's input, so
-the macros see as many buffers as the flip-flops do.
+the macros see as many buffers as the flip-flops do. A BUFx4 beside the
+clock port drives the tree's root, so that the port's driver sees one small
+input and the slice's clock pin presents little capacitance to the top.
 
-At the top, ``clk_smp`` enters at the south centre and runs north through the
-channels. The top's tree takes each slice's clock pin as a sink with the
-slice's insertion delay, as the slice's timing views give it, so the top's
-registers are clocked at the mean arrival of the slices' registers. A flat
-timing run of the whole hierarchy checks that balance at each corner.
+At the top, ``clk_smp`` enters at the south centre. The top's tree is built
+without the slices, whose clock pins are fed from the port buffer through
+one BUFx12f beside the port and one BUFx12f under each pair of neighbouring
+slices. The tree builder's own latency balance is turned off, since it padded
+the register tree with hundreds of delay buffers to the slices' insertion.
+Instead, the flow balances the tree in two steps after it is built:
+
+* Each clock gate moves up the tree to the lowest net that clocks it early
+  enough, and delay buffers at its clock input bring the mean arrival of its
+  registers to that of the ungated registers.
+* Delay buffers at the root of the top's tree bring the mean arrival of the
+  top's registers to the mean arrival at the slices' clock pins plus the
+  slice's insertion delay, as the slice's slow timing view gives it.
+
+The clock network is then kept as built through every later repair. A flat
+timing run of the whole hierarchy checks the balance at each corner.
 
 8.5 Scan chains
 ---------------
@@ -784,7 +797,8 @@ over the whole die. The table below gives the straps of each level.
    ===== ========== ======== ======== ===========================================
    M1    both       0.018 um 0.54 um  rails, following the cell pins
    M2    both       0.018 um 0.54 um  rails over M1
-   M5    both       0.12 um  5.4 um   straps, and vias to the macros' M4 pins
+   M5    slice      0.12 um  2.7 um   straps, and vias to the macros' M4 pins
+   M5    top        0.12 um  5.4 um   straps
    M6    both       0.288 um 5.4 um   straps, the slice's supply pins
    M7    top        0.544 um 10.8 um  straps landing on the slices' M6 pins
    M8    top        1.6 um   8.64 um  straps
@@ -824,10 +838,12 @@ strap. The table below gives the feeds of the first top placement.
    ======================================== ======================
 
 The feed points are written by ``flow/top_feeds.tcl`` from the top's grid into
-the sign-off configuration. The slice's drop was measured in the first
-routed run (run S3) at VDD 0.763% and VSS 0.777% against its 0.5% share,
-highest at the east histogram macro, whose M4 rails are fed only through the
-M5 straps. The top's drop has not been measured.
+the sign-off configuration. In the slice's first routed run (run S3) the
+drop was 0.763% on VDD and 0.777% on VSS against its 0.5% share, highest at
+the east histogram macro, whose M4 rails took their current through one M5
+strap, and at the rows that end at its halo. With the M5 straps at half the
+pitch, the second routed run (run S4) reads 0.40% on VDD and 0.41% on VSS.
+The top's drop has not been measured.
 
 10 Timing budgets
 =================
@@ -840,15 +856,15 @@ block that owns the port, which the SDC sets with ``at_mean_arrival``. A
 neighbouring block therefore needs this block's insertion delay at each
 corner to place its own launch and capture edges. The table below gives the
 insertion delays, from the clock port to the mean arrival at the registers.
-The slice's figure at SS comes from its first routed run (run S3), and the
-rest are to be measured in the first routed run of each level.
+The slice's figures come from the sign-off of its second routed run (run
+S4), and the top's are to be measured in its first routed run.
 
 .. table:: Insertion delay
 
    ================== =========== ================= ================= =================
    Level              Clock       SS                TT                FF
    ================== =========== ================= ================= =================
-   ``trg_slice``      ``clk_smp`` 257 ps            to be measured    to be measured
+   ``trg_slice``      ``clk_smp`` 264 ps            196 ps            158 ps
    ``saltarello_trg`` ``clk_smp`` to be measured    to be measured    to be measured
    ``saltarello_trg`` ``clk_reg`` to be measured    to be measured    to be measured
    ================== =========== ================= ================= =================

@@ -2,8 +2,9 @@
 # ci.mk : continuous integration targets
 # ============================================================================
 
-# Sign-off of the sources at both levels: lock, design, bench and mutants
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+# Sign-off of the sources at both levels: lock, design, bench, coverage and
+# mutants. Coverage joined at RTL freeze.
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/trg_slice.toml --only $(SIGNOFF_FUNCTION)

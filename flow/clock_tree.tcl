@@ -63,6 +63,27 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Clock port buffer
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs its root buffer and a delay buffer, both BUFx12f, on
+# the clock port, and the port's driver brought that load to 97 ps of slew at
+# SS. A BUFx4 beside the port takes the load and keeps the port's own pin
+# capacitance small for the top's tree.
+foreach clock_source [get_property [all_clocks] sources] {
+    set port_name [get_full_name $clock_source]
+    set bterm [$block findBTerm $port_name]
+    set box [$bterm getBBox]
+    set x [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set y [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    insert_buffer -net $port_name -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name clkbuf_port_$port_name -net_name clknet_port_$port_name \
+        -location [list $x $y]
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 

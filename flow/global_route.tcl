@@ -29,7 +29,9 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+# Slew is repaired 25% below the limit, since extraction after detailed
+# routing read the worst data slew 20% above the global route's estimate
+repair_design -slew_margin 25 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

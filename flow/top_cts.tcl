@@ -6,6 +6,7 @@ set corners {ss ff}
 source flow/top_open.tcl
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
 # Record macros off the tree builder
@@ -19,6 +20,23 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $macros} {
         set pin [$inst findITerm clk]
         dict set macro_clocks $inst [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slices off the tree builder
+# ----------------------------------------------------------------------------
+
+# The tree builder put the slices and the clock gates on one macro tree and
+# delayed only the ungated register tree to the slices' insertion, so the
+# gated registers ran 400 ps ahead of the rest. The slices are fed by a tree
+# of their own, built below, and the top's tree is delayed to match them.
+set slice_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+        set pin [$inst findITerm clk_smp]
+        lappend slice_clocks $pin
         $pin disconnect
     }
 }
@@ -65,8 +83,7 @@ if {[llength $clock_buffers_found]} {
 # ----------------------------------------------------------------------------
 
 # Clock wires are estimated on M5, where the tree is routed, and not at the
-# kit's default of 51 ohm/um. The slices' insertion delay comes from their
-# timing views, and the builder delays the register tree to match it.
+# kit's default of 51 ohm/um
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -74,9 +91,11 @@ clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 50 \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 25 \
+    -balance_levels \
     -obstruction_aware \
+    -no_insertion_delay \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -93,7 +112,8 @@ proc root_net {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || [string match clkbuf_port_* [$driver getName]]
+            || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
             return $net
         }
         set net [[$driver findITerm A] getNet]
@@ -131,12 +151,289 @@ dict for {macro root} $macro_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Propagated clocks
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# A BUFx8 at each clock port takes the tree's root load off the port's
+# driver, whose slew would otherwise exceed the clock limit. The tree builder
+# stops at a buffer, so they go in after the trees.
+proc pin_center {iterm_or_bterm} {
+    set box [$iterm_or_bterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set port_nets {}
+foreach port {clk_smp clk_reg} {
+    set bterm [$block findBTerm $port]
+    insert_buffer -net $port -buffer_cell BUFx8_ASAP7_75t_L \
+        -buffer_name clkbuf_port_$port -net_name clknet_port_$port -location [pin_center $bterm]
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set net [[$buffer findITerm Y] getNet]
+    $net setSigType CLOCK
+    dict set port_nets $port $net
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals of the built tree
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
+
+# Flop clock pins below a clock net, through buffers, and the clock gates met
+proc tree_sinks {net} {
+    set flops {}
+    set gates {}
+    if {$net eq "NULL"} {
+        return [list $flops $gates]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend gates $inst
+        } elseif {[string match BUF* $master]} {
+            lassign [tree_sinks [[$inst findITerm Y] getNet]] below_flops below_gates
+            lappend flops {*}$below_flops
+            lappend gates {*}$below_gates
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flops [$iterm getName]
+        }
+    }
+    return [list $flops $gates]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Delay buffers ahead of the given load pins of a net, added until the mean
+# arrival of the registers below them reaches the target
+proc insert_delay {net loads flops target name x y} {
+    set block [ord::get_db_block]
+    set step 16.0
+    set mean [mean_arrival $flops]
+    set added 0
+    for {set round 0} {$round < 5} {incr round} {
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {$count <= 0} {
+            break
+        }
+        if {$round == 0} {
+            set count 1
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -net [$net getName] -load_pins [get_pins $loads] \
+                -buffer_cell $::clock_delay_buffer -buffer_name $name -location [list $x $y]
+            set buffer_net [[$block findITerm [lindex $loads 0]] getNet]
+            $buffer_net setSigType CLOCK
+            foreach iterm [$buffer_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set loads [list [[[$iterm getInst] findITerm A] getName]]
+                }
+            }
+        }
+        incr added $count
+        estimate_parasitics -placement
+        set before $mean
+        set mean [mean_arrival $flops]
+        set step [expr {max(4.0, ($mean - $before) / $count)}]
+    }
+    return [list $added $mean]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate balance
+# ----------------------------------------------------------------------------
+
+# The tree builder's own latency balance (left off by -no_insertion_delay)
+# put 967 delay buffers into the sample clock's tree. It hangs each gate on a
+# leaf net like a register, so the gated registers come a gate and a subtree
+# later than the rest. Each gate moves up the tree to the lowest net that
+# clocks it early enough, and delay buffers at its clock input then bring
+# the mean arrival of its registers to that of the ungated registers.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+dict for {port net} $port_nets {
+    lassign [tree_sinks $net] free_flops gates
+    set target [mean_arrival $free_flops]
+    puts "clock: $port [llength $free_flops] ungated registers at [format %.1f $target] ps"
+    foreach gate $gates {
+        set gated_flops [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+        if {![llength $gated_flops]} {
+            continue
+        }
+        set clock_in [$gate findITerm CLK]
+        set late [expr {[mean_arrival $gated_flops] - $target}]
+        set wanted [expr {[get_property [get_pins [$clock_in getName]] arrival_max_rise] - $late}]
+        set tap [$clock_in getNet]
+        while {$tap ne $net} {
+            set driver [net_driver $tap]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set tap [[$driver findITerm A] getNet]
+            if {[get_property [get_pins [[$driver findITerm A] getName]] arrival_max_rise] <= $wanted} {
+                break
+            }
+        }
+        if {$tap ne [$clock_in getNet]} {
+            $clock_in disconnect
+            $clock_in connect $tap
+        }
+        estimate_parasitics -placement
+
+        # The wire from a higher net adds delay, so the gate may climb again
+        while {$tap ne $net && [mean_arrival $gated_flops] > $target + 8.0} {
+            set driver [net_driver $tap]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set tap [[$driver findITerm A] getNet]
+            $clock_in disconnect
+            $clock_in connect $tap
+            estimate_parasitics -placement
+        }
+        set result [insert_delay $tap [list [$clock_in getName]] $gated_flops $target \
+            delaybuf_gate {*}[pin_center $clock_in]]
+        puts "clock: [$gate getName] [llength $gated_flops] registers [format %.1f $late] ps late,\
+            on [$tap getName] with [lindex $result 0] delay buffers, now at [format %.1f [lindex $result 1]] ps"
+    }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slice clock feed
+# ----------------------------------------------------------------------------
+
+# The slices are fed from the sample clock's port buffer through one buffer
+# beside the port and one buffer for each pair of neighbouring slices, in
+# the strip under them. The slice's insertion comes from its slow view.
+proc slice_insertion {lib_file} {
+    set text [read [open $lib_file]]
+    set pin_at [string first {pin("clk_smp")} $text]
+    set path_at [string first max_clock_tree_path $text $pin_at]
+    regexp -start $path_at {values\("([0-9.]+)"\)} $text -> delay
+    return $delay
+}
+
+set smp_net [dict get $port_nets clk_smp]
+set feed_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_slices_root]
+[$feed_root findITerm A] connect $smp_net
+set feed_net [odb::dbNet_create $block clknet_slices_root]
+$feed_net setSigType CLOCK
+[$feed_root findITerm Y] connect $feed_net
+lassign [pin_center [$block findBTerm clk_smp]] port_x port_y
+$feed_root setLocation [ord::microns_to_dbu $port_x] [ord::microns_to_dbu [expr {$port_y + 2.0}]]
+$feed_root setPlacementStatus PLACED
+
+set slice_clocks [lsort -command {apply {{a b} {
+    expr {[lindex [pin_center $a] 0] < [lindex [pin_center $b] 0] ? -1 : 1}
+}}} $slice_clocks]
+foreach {left right} $slice_clocks {
+    lassign [pin_center $left] left_x pin_y
+    lassign [pin_center $right] right_x
+    set name clkbuf_slices_[[$left getInst] getName]
+    set branch [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
+    set branch_net [odb::dbNet_create $block clknet_[[$left getInst] getName]]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $feed_net
+    [$branch findITerm Y] connect $branch_net
+    $left connect $branch_net
+    $right connect $branch_net
+    $branch setLocation [ord::microns_to_dbu [expr {($left_x + $right_x) / 2}]] \
+        [ord::microns_to_dbu [expr {$pin_y - 4.0}]]
+    $branch setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slice balance
+# ----------------------------------------------------------------------------
+
+# The top's whole tree is delayed at its root so that its registers are
+# clocked at the mean of the slices' pin arrivals plus the slices' insertion.
+set insertion [slice_insertion $block_views/trg_slice_ss.lib]
+set pin_sum 0.0
+foreach pin $slice_clocks {
+    set pin_sum [expr {$pin_sum + [get_property [get_pins [$pin getName]] arrival_max_rise]}]
+}
+set slice_mean [expr {$pin_sum / [llength $slice_clocks] + $insertion}]
+set top_flops [lindex [tree_sinks $smp_net] 0]
+foreach gate [lindex [tree_sinks $smp_net] 1] {
+    lappend top_flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+}
+set top_mean [mean_arrival $top_flops]
+puts "clock: slices at [format %.1f $slice_mean] ps (insertion $insertion ps), top registers at [format %.1f $top_mean] ps"
+set top_loads {}
+foreach iterm [$smp_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $feed_root} {
+        lappend top_loads [$iterm getName]
+    }
+}
+# The delay buffers go beside the tree's root, since a long wire from the
+# port to the root behind a BUFx4 broke the clock slew limit
+lassign [pin_center [$block findITerm [lindex $top_loads 0]]] root_x root_y
+if {$slice_mean > $top_mean + 8.0} {
+    set result [insert_delay $smp_net $top_loads $top_flops $slice_mean delaybuf_top_root $root_x $root_y]
+    puts "clock: top registers [lindex $result 0] delay buffers, now at [format %.1f [lindex $result 1]] ps"
+} elseif {$top_mean > $slice_mean + 8.0} {
+    puts "clock: the slices arrive [format %.1f [expr {$top_mean - $slice_mean}]] ps ahead of the top's registers"
+}
+
+# ----------------------------------------------------------------------------
+# Clock network kept
+# ----------------------------------------------------------------------------
+
+# Timing repair removed the root delay buffer and resized tree buffers, which
+# undid the balance, so every buffer and net of the clock network is kept
+# as built from here on.
+proc keep_clock_network {net} {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} $master]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+            keep_clock_network [$output getNet]
+        }
+    }
+}
+global_connect
+foreach port {clk_smp clk_reg} {
+    keep_clock_network [[$block findBTerm $port] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival, which the delays moved
+read_constraints $flow_sdc
+estimate_parasitics -placement
+set top_mean [mean_arrival $top_flops]
+puts "clock: top registers at [format %.1f $top_mean] ps after the balance"
 
 report_clock_skew
 report_clock_latency -include_internal_latency
@@ -145,8 +442,10 @@ report_clock_latency -include_internal_latency
 # Repair
 # ----------------------------------------------------------------------------
 
+# Gate cloning copied a leaf clock buffer onto a register's output net once,
+# which put a weak buffer in the clock path, so it is left out
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
 
 detailed_placement

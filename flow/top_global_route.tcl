@@ -1,5 +1,5 @@
 # ============================================================================
-# top_global_route.tcl : global routes of the top
+# top_global_route.tcl : global routes of the top and repair on them
 # ============================================================================
 
 set corners {ss ff}
@@ -16,6 +16,30 @@ set stage      $::env(STAGE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# An earlier repair here stopped the router (GRT-0228, GRT-0229) after
+# timing repair had cloned a clock buffer. The clock network is now kept as
+# built, and gate cloning stays off.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair.rpt
 
 global_connect
 check_supply_pins
