@@ -21,9 +21,10 @@ global_route -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# An earlier repair here stopped the router (GRT-0228, GRT-0229) after
-# timing repair had cloned a clock buffer. The clock network is now kept as
-# built, and gate cloning stays off.
+# Only slew and capacitance are repaired here. Timing repair on these
+# parasitics started from -1,854 ps of setup and -710 ps of hold where the
+# timer read -82 ps and -116 ps, and its 3,534 resizes made hold worse, so
+# it is left out until that difference is understood.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -33,13 +34,7 @@ repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_design.rpt
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
-detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair.rpt
 
 global_connect
 check_supply_pins
