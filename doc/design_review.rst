@@ -113,7 +113,7 @@ covers it.
        case-analysed ``func`` and ``shift`` modes (Specification, sections 2
        and 10.3).
      - First full pass sign-off (shift-mode hold at FF, each level)
-     - slice passed in S3 (shift-mode hold at FF, one of 36 slack items), top
+     - slice passed in S3 and S4 (shift-mode hold at FF +11.6 ps in S4), top
        open because it is not yet routed
    * - DR-7
      - At an estimated 12.5 mW a slice, about 1.1 W/mm2 over the die, point
@@ -124,8 +124,8 @@ covers it.
        The top is fed through 16 um pads on M9, one for each rail in every
        column and row of at most 50 um (Specification, section 9.2).
      - First full pass sign-off (ir check, each level)
-     - open, slice drop 0.763% (VDD) and 0.777% (VSS) against 0.5% in S3, top
-       not measured
+     - slice passed in S4 (0.40% VDD, 0.41% VSS against 0.5%, after 0.763% and
+       0.777% in S3), top open because it is not yet routed
    * - DR-8
      - The slice's 3% ECO allowance is about 720 cells. The added 5 ps of hold
        uncertainty reopens about a third of the repaired hold endpoints, flat
@@ -139,8 +139,9 @@ covers it.
        stay under 8% of the cell area (Specification, section 10.4).
      - First full pass (nets over 120 ps and hold endpoints within 5 ps, each
        level) and the flat timing run
-     - slice counted in S3 (342 data nets over 120 ps and no hold endpoint
-       under +5 ps at FF, against 948 cells), top open
+     - slice counted in S3 (342 data nets over 120 ps, no hold endpoint under
+       +5 ps at FF, against 948 cells) and S4 (47 nets, no hold endpoint,
+       against 956 cells), top open
    * - DR-9
      - A crossing found at lane 0 lies after lane 15 of the previous cycle,
        but lane and eighth alone place it 16 samples late.
@@ -297,8 +298,8 @@ covers it.
        registers, which the SDC sets with ``at_mean_arrival`` (Specification,
        section 10, and Interface, section 2).
      - First full pass sign-off (clocks and sdc checks)
-     - open, the insertion delay at each corner for neighbouring blocks is
-       not yet measured at the top
+     - slice measured in S4 (264, 196 and 158 ps at SS, TT and FF), top open
+       because it is not yet routed
    * - R2-4
      - Run length had no defined end points. Measured from close to close, a
        2.2-sample edge after a one-bit run reads 3.2 samples and is checked

@@ -27,6 +27,8 @@ area without fill and taps.
    T1    first top placement          detailed placement        -370.6    -2,820.9  +22.3    n/a      n/a   2,386
    T2    top on routed slice views    global route              -55.2     -1,600    -68.3    0        n/a   2,397
    T3    top detailed route           detailed route, stopped   -167.3    -20,196   -133.1   0        889   2,397
+   S4    slice signed off             sign-off, PASS            +32.9     0         +11.6    0        0     4,072
+   T4    top tree on the S4 views     global route              -81.8     n/a       -116.2   0        n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -34,7 +36,9 @@ The top's areas count its own cells only. S2, T1 and T2 time the flow's
 constraints with ideal (S2, T1) or built (T2, after the clock tree's repair)
 clocks and estimated wires, and T3 the global route's parasitics with its
 router count stopped in the third pass. S3's
-figures are the sign-off command's, with extracted parasitics.
+and S4's figures are the sign-off command's, with extracted parasitics. T4's
+are the global route's parasitics before repair, and its overflow and area
+are filled in from the global-route log where that finished.
 
 2 Records
 =========
@@ -43,6 +47,8 @@ figures are the sign-off command's, with extracted parasitics.
 * S2: s2_slice_placement.rst
 * S3: s3_slice_gds.rst
 * T1, T2 and T3: t1_top_placement.rst
+* S4: s4_slice_signoff.rst
+* T4: t4_top_clock_tree.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the last recorded run are in signoff.csv, written by

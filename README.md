@@ -12,12 +12,12 @@ controller and for a 512-record buffer read over a register port.
 The channel slice `trg_slice` is hardened once and placed four times under the
 top level `saltarello_trg`.
 
-![The routed channel slice (run S3)](runs/pictures/trg_slice_routed.png)
+![The routed channel slice (run S4)](runs/pictures/trg_slice_routed.png)
 
-The design is **not signed off**. The slice is routed to GDS and has had a
-whole sign-off run, and the top level has its chains stitched, a clock tree
-and a global route with no overflow; its detailed route was stopped in the
-third pass for want of time.
+The design is **not signed off**. The slice is signed off (`SIGNOFF PASS
+trg_slice`, run S4). The top level is placed on the slice's views with its
+chains stitched and its clock tree rebuilt, and has reached global route; its
+detailed route, GDS and sign-off have not run.
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -29,43 +29,52 @@ measured it. The runs are described in `runs/runs.rst`.
 |---|---|---|---|
 | Edges per channel per cycle | at least 8 | 8.000 | F1, bench workload |
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
-| Slice setup at SS, 0.941 ns | WNS >= 0 | +62.3 ps (extracted) | S3 |
-| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.5 ps (extracted) | S3 |
-| Top setup at SS | WNS >= 0 | -55.2 ps after the clock tree | T2 |
-| Top hold | WNS >= 0 | -68.3 ps after the clock tree | T2 |
-| Data slew, slice | at most 160 ps | 191.8 ps on 89 pins | S3 |
-| Clock slew at every clock pin | at most 80 ps | 97.5 ps at the slice's root at SS | S3, own check |
-| Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 52.1% | S3, own check |
+| Slice setup at SS, 0.941 ns | WNS >= 0 | +32.9 ps (extracted) | S4 |
+| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.6 ps (extracted) | S4 |
+| Top setup at SS | WNS >= 0 | -81.8 ps at global route (scan enable paths) | T4 |
+| Top hold | WNS >= 0 | -116.2 ps at global route | T4 |
+| Data slew, slice | at most 160 ps | no pin over | S4 |
+| Clock slew at every clock pin | at most 80 ps | slice 88.9 ps at the macro clock buffers at SS, top not measured | S4, own check |
+| Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
-| Static IR drop, slice share | at most 0.5% | VDD 0.763%, VSS 0.777% | S3 |
+| Static IR drop, slice share | at most 0.5% | VDD 0.40%, VSS 0.41% | S4 |
 | Static IR drop, top share | at most 2.5% | not measured | |
-| Slice cells | 24,000 planned | 28,066 synthesized, 31,610 placed | S1, S3 |
+| Slice cells | 24,000 planned | 28,064 synthesized, 31,869 placed | S4 |
 | Top cells of its own | 13,000 planned | 15,952 synthesized | T1 |
-| Coverage, lines and branches | at least 90% | 99.7% and 99.2% | F1 |
+| Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (S4) | F1, S4 |
 | Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20 | F1 |
 | Hold buffers after the ECO | under 8% of cell area | 3.44% before any ECO | S3, own check |
 
-The figures come from the runs recorded in `runs/`, made on the files that
-commit 2cf4916 holds, and run T3 on those of commit 6000ba2, which drops the
-repair from the top's global-route stage. Other later commits changed
-documents, tests and the list of open items only.
-No ECO has been run, and the production stepping's limits (10 ps hold
-uncertainty, 120 ps data slew) have not been applied.
+Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
+(T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
+of commit 2f9c684, and T4's global route on those of the commit that records
+it. The hold-buffer share is S3's. No ECO has been run, and the production
+stepping's limits (10 ps hold uncertainty, 120 ps data slew) have not been
+applied. `flow/eco.tcl` is an untested outline of the ECO stage.
 
 ## Status
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full
 RTL, the reference model, the bench with its 12 runs, constraints by level
-and mode, both levels placed, and the slice routed to GDS with a whole
-sign-off run that passes 24 checks, among them slack in both modes at every
-corner, equivalence, gate-level simulation, DRC and LVS.
+and mode, and the slice, routed to GDS and signed off with all 28 applicable
+checks passing (slack in both modes at every corner, electrical, IR drop,
+equivalence, gate-level simulation, coverage, mutants, DRC and LVS), with its
+views for the top.
 
-Open: the slice's data slew and IR drop, the slice's clock-root slew at SS,
-the top's clock tree, routing, GDS and sign-off, flat timing across the
-hierarchy, the hand-off views, and the ECO. RTL freeze has not been declared.
-The known weaknesses are listed in `signoff/pending` and in the run records.
+RTL freeze is declared at the RTL of commit a4408b9, which the runs S4 and T4
+used, with coverage met at both levels (lines and branches above 99%).
+Coverage has been part of `make ci` since then. After freeze an RTL change
+needs a reason from a report, a review or a failing test.
+
+Open: the slice's own clock-slew check at SS (88.9 ps at the two macro clock
+buffers), the top's global-route repair, detailed route, GDS and sign-off,
+its static drop, flat timing across the hierarchy, the top's own clock-slew
+check, and the ECO. `make signoff` has not yet run from a clean checkout to
+the end, so its wall time is not recorded; the slice's stages took 82
+minutes at 8 threads (S4) and its sign-off 18 minutes at 4 cores. The known
+weaknesses are listed in `signoff/pending` and in the run records.
 
 ## Use
 
@@ -77,7 +86,7 @@ Make `build/` a link to a cache folder before a long run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, and the four-state reset simulation |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, and the four-state reset simulation |
 | `make slice-final` | the slice to GDS (`build/trg_slice/6_final.*`) |
 | `make slice-views` | the slice's LEF, Liberty per corner, netlist and SPEF for the top |
 | `make top-place` | the top through placement with the slice's views |
