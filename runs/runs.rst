@@ -28,7 +28,7 @@ area without fill and taps.
    T2    top on routed slice views    global route              -55.2     -1,600    -68.3    0        n/a   2,397
    T3    top detailed route           detailed route, stopped   -167.3    -20,196   -133.1   0        889   2,397
    S4    slice signed off             sign-off, PASS            +32.9     0         +11.6    0        0     4,072
-   T4    top tree on the S4 views     global route              -81.8     n/a       -116.2   0        n/a   n/a
+   T4    top tree on the S4 views     global route              -1,853.6  -1.0e6    -710.4   0        n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -37,8 +37,9 @@ constraints with ideal (S2, T1) or built (T2, after the clock tree's repair)
 clocks and estimated wires, and T3 the global route's parasitics with its
 router count stopped in the third pass. S3's
 and S4's figures are the sign-off command's, with extracted parasitics. T4's
-are the global route's parasitics before repair, and its overflow and area
-are filled in from the global-route log where that finished.
+are the global route's parasitics at the end of the stage, after its
+incremental reroute had detoured two clock nets (-81.8 ps and -116.2 ps
+before it).
 
 2 Records
 =========

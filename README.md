@@ -31,8 +31,8 @@ measured it. The runs are described in `runs/runs.rst`.
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
 | Slice setup at SS, 0.941 ns | WNS >= 0 | +32.9 ps (extracted) | S4 |
 | Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.6 ps (extracted) | S4 |
-| Top setup at SS | WNS >= 0 | -81.8 ps at global route (scan enable paths) | T4 |
-| Top hold | WNS >= 0 | -116.2 ps at global route | T4 |
+| Top setup at SS | WNS >= 0 | -1,853.6 ps at the end of global route, -81.8 ps before its incremental reroute detoured two clock nets | T4 |
+| Top hold | WNS >= 0 | -710.4 ps at the end of global route, -116.2 ps before | T4 |
 | Data slew, slice | at most 160 ps | no pin over | S4 |
 | Clock slew at every clock pin | at most 80 ps | slice 88.9 ps at the macro clock buffers at SS, top not measured | S4, own check |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
