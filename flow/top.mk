@@ -39,16 +39,17 @@ top-slice-provisional: build/views/provisional/trg_slice.lef
 
 $(eval $(call synth_stage,saltarello_trg,$(TOP_RTL),flow/top_config.tcl flow/abc_speed.abc))
 
-# $(1) stage, $(2) script, $(3) input checkpoint, $(4) other inputs
+# $(1) stage, $(2) script, $(3) input checkpoint, $(4) other inputs,
+# $(5) threads where the stage takes its own count
 define top_stage
 $(TOP)/$(1).inputs.sha: FORCE
-	@flow/stamp.sh $$@ $(2) $(TOP_OPEN) $(TOP_SDC) $(SLICE_VIEWS) $(4) -- NUM_THREADS=$(NUM_THREADS) TOP_VIEWS=$(TOP_VIEWS)
+	@flow/stamp.sh $$@ $(2) $(TOP_OPEN) $(TOP_SDC) $(SLICE_VIEWS) $(4) -- NUM_THREADS=$(or $(5),$(NUM_THREADS)) TOP_VIEWS=$(TOP_VIEWS)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs.sha $(3) $(SLICE_VIEWS) | kit
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	CONFIG=flow/top_config.tcl BLOCK_VIEWS=$(TOP_VIEWS) INPUT=$(3) OUT=$$@ STAGE=$(1) REPORT_DIR=$(TOP)/reports \
 	  $(TIME) -o $(TOP)/logs/$(1).time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) 2>&1 | tee $(TOP)/logs/$(1).log
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(5),$(NUM_THREADS)) -exit $(2) 2>&1 | tee $(TOP)/logs/$(1).log
 	test -f $$@
 endef
 
@@ -69,9 +70,12 @@ $(TOP)/saltarello_trg_place.png: $(TOP)/3_4_detail_place.odb flow/top_image.tcl
 TOP_FAST_VIEWS := $(TOP_VIEWS)/trg_slice_ff.lib
 
 $(eval $(call top_stage,4_1_cts,flow/top_cts.tcl,$(TOP)/3_4_detail_place.odb,$(TOP_FAST_VIEWS)))
-$(eval $(call top_stage,5_1_global_route,flow/top_global_route.tcl,$(TOP)/4_1_cts.odb,$(TOP_FAST_VIEWS)))
-$(eval $(call top_stage,5_2_detail_route,flow/top_detail_route.tcl,$(TOP)/5_1_global_route.odb))
-$(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_2_detail_route.odb,$(TOP_FAST_VIEWS)))
+$(eval $(call top_stage,5_1_global_route,flow/top_global_route.tcl,$(TOP)/4_1_cts.odb,$(TOP_FAST_VIEWS) flow/top_clock_balance.tcl))
+$(eval $(call top_stage,5_2_global_route,flow/top_global_route_final.tcl,$(TOP)/5_1_global_route.odb,$(TOP_FAST_VIEWS)))
+# Detailed routing takes most of the top's time and runs on more threads
+TOP_ROUTE_THREADS ?= 12
+$(eval $(call top_stage,5_3_detail_route,flow/top_detail_route.tcl,$(TOP)/5_2_global_route.odb,,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_3_detail_route.odb,$(TOP_FAST_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -110,7 +114,7 @@ top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place:     $(TOP)/3_4_detail_place.odb $(TOP)/saltarello_trg_place.png
 top-cts:       $(TOP)/4_1_cts.odb
-top-route:     $(TOP)/5_2_detail_route.odb
+top-route:     $(TOP)/5_3_detail_route.odb
 top-final:     $(TOP)/6_final.gds $(TOP)/saltarello_trg_final.png
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_detail_route.tcl : detailed routing on M1 to M7 and fill
+# top_detail_route.tcl : detailed routing on M2 to M7, antennas and fill
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -13,11 +13,28 @@ set stage      $::env(STAGE)
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route \
+set route_args [list \
     -output_drc $report_dir/$stage.drc.rpt \
     -drc_report_iter_step 5 \
     -save_guide_updates \
-    -verbose 1
+    -verbose 1]
+detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# A net that breaks the antenna rule gets diodes and the router runs again,
+# at most twice. What is left stays in the log and in sign-off's report.
+for {set round 1} {$round <= 2} {incr round} {
+    set antennas [check_antennas -report_file $report_dir/$stage.antenna$round.rpt]
+    puts "antenna round $round: $antennas nets break the rule"
+    if {$antennas == 0} {
+        break
+    }
+    repair_antennas
+    detailed_route {*}$route_args
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -27,5 +44,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supply_pins
+
+# Open nets and router markers are reported, and the database is written
+# either way, so that sign-off reads and counts them
+if {![design_is_routed -verbose]} {
+    puts "route: nets are left unrouted"
+}
+puts "route: [drt::detailed_route_num_drvs] router violations"
 
 write_db $::env(OUT)

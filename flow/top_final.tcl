@@ -46,3 +46,52 @@ report_checks -scenes ss -path_delay max -to [all_registers -data_pins] -group_p
 report_tns >> $summary_file
 report_design_area >> $summary_file
 puts [read [open $summary_file]]
+
+# ----------------------------------------------------------------------------
+# ECO allowance
+# ----------------------------------------------------------------------------
+
+# Data nets over 120 ps of slew at the slow corner and hold endpoints under
+# +5 ps at the fast corner, against 3% of the top's own cells
+set block [ord::get_db_block]
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+        && [lsearch -exact $fill_cells [$master getName]] < 0} {
+        incr cells
+    }
+}
+set slow_nets {}
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+        continue
+    }
+    if {[get_property $pin slew_max] > 120.0} {
+        set net [get_nets -of_objects $pin]
+        if {[llength $net]} {
+            dict set slow_nets [get_full_name $net] 1
+        }
+    }
+}
+set slow_nets [dict size $slow_nets]
+set near_hold 0
+utl::redirectStringBegin
+report_checks -scenes ff -path_delay min -slack_max 5 -group_path_count 100000 \
+    -endpoint_path_count 1 -format end
+set text [utl::redirectStringEnd]
+foreach line [split $text "\n"] {
+    if {[regexp {\((MET|VIOLATED)\)\s*$} $line]} {
+        incr near_hold
+    }
+}
+set allowance [expr {int(0.03 * $cells)}]
+set file [open $report_dir/$stage.eco.rpt w]
+puts $file [format "%-44s %8s" Figure Value]
+puts $file [string repeat - 53]
+puts $file [format "%-44s %8d" "Cells, fill and taps aside" $cells]
+puts $file [format "%-44s %8d" "ECO allowance, 3% of the cells" $allowance]
+puts $file [format "%-44s %8d" "Data nets over 120 ps slew at SS" $slow_nets]
+puts $file [format "%-44s %8d" "Hold endpoints under +5 ps at FF" $near_hold]
+close $file
+puts "final: $cells cells, $slow_nets slow nets, $near_hold hold endpoints under +5 ps, allowance $allowance"
