@@ -36,11 +36,23 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route {*}$route_args
 }
 
+# The routed database is kept before fill, so that a failure from here on
+# costs no second route
+write_db [file rootname $::env(OUT)]_unfilled.odb
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement $fill_cells
+# Rows take the fill of their cells' threshold voltage, so each fill cell is
+# listed in every flavour that the top uses
+set fillers {}
+foreach vt $vts {
+    foreach cell $fill_cells {
+        lappend fillers [regsub {_L$} $cell _$vt]
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supply_pins
