@@ -81,9 +81,10 @@ $(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_3_detail_route.odb,$
 # GDS
 # ----------------------------------------------------------------------------
 
-# The record macros have no layout in the kit, so they stay empty cells
+# The record macros and the slices' histogram macros have no layout in the
+# kit, so they stay empty cells
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
-TOP_GDS_EMPTY  ?= fakeram.*
+TOP_GDS_EMPTY  ?= fake.*
 SLICE_GDS      ?= $(SLICE)/6_final.gds
 TOP_LEFS       := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -100,10 +101,10 @@ $(TOP)/klayout.lyt: $(TOP)/6_final.odb
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=saltarello_trg \
 	  -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" \
-	  -rd out_file=$@.tmp -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(TOP)/6_final.tmp.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
-	! grep -q "^\[ERROR\]" $(TOP)/logs/6_gds.log
-	mv $@.tmp $@
+	! grep -q "ERROR" $(TOP)/logs/6_gds.log
+	mv $(TOP)/6_final.tmp.gds $@
 
 $(TOP)/saltarello_trg_final.png: $(TOP)/6_final.odb flow/top_image.tcl
 	INPUT=$< OUT=$@ QT_QPA_PLATFORM=offscreen \

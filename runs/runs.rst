@@ -29,6 +29,7 @@ area without fill and taps.
    T3    top detailed route           detailed route, stopped   -167.3    -20,196   -133.1   0        889   2,397
    S4    slice signed off             sign-off, PASS            +32.9     0         +11.6    0        0     4,072
    T4    top tree on the S4 views     global route              -1,853.6  -1.0e6    -710.4   0        n/a   n/a
+   T5    top routed and signed off    sign-off, FAIL            -65.6     -1,652    -32.4    0        0     2,877
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -39,7 +40,9 @@ router count stopped in the third pass. S3's
 and S4's figures are the sign-off command's, with extracted parasitics. T4's
 are the global route's parasitics at the end of the stage, after its
 incremental reroute had detoured two clock nets (-81.8 ps and -116.2 ps
-before it).
+before it). T5's are the sign-off command's, extracted, on the top's own
+paths with the slices timed by their views; its TNS is the flow's final
+report at SS.
 
 2 Records
 =========
@@ -50,7 +53,9 @@ before it).
 * T1, T2 and T3: t1_top_placement.rst
 * S4: s4_slice_signoff.rst
 * T4: t4_top_clock_tree.rst
+* T5: t5_top_route.rst
 * F1: f1_bench_mutants.rst
 
-The sign-off figures of the last recorded run are in signoff.csv, written by
-``signoff run signoff/trg_slice.toml --record``.
+The sign-off figures of the recorded runs are in signoff.csv, written by
+``signoff run signoff/trg_slice.toml --record`` (S4) and
+``signoff run signoff/saltarello_trg.toml --record`` (T5).

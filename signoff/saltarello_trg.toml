@@ -67,3 +67,45 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# Ports that the interface leaves unused (Interface, sections 2 and 5)
+[[allow]]
+what = "constant_output"
+names = ["trg_rec_data[62]", "trg_rec_data[63]"]
+reason = "record bits 63:62 are reserved and always 0 (Interface, section 5)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address whose bits 1:0 are ignored (Interface, section 2)"
+
+# Crossings between the register and the sample clock (Specification,
+# sections 3.1 and 5.3)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.ack_level", "u_reg_front.req_level"]
+reason = "the register front end's request and acknowledge levels, each through a two-flop synchronizer (Specification, section 5.3)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_reset.u_smp_in_reg_sync.first", "u_reset.u_smp_in_reg_sync.rst_n_sync", "u_reset.u_smp_sync.first", "u_reset.u_smp_sync.rst_n_sync"]
+reason = "the sample reset is released through a synchronizer in each domain (Specification, section 3.1)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset.u_reg_in_smp_sync.first", "u_reset.u_reg_in_smp_sync.rst_n_sync", "u_reset.u_reg_sync.first", "u_reset.u_reg_sync.rst_n_sync"]
+reason = "the register reset is released through a synchronizer in each domain (Specification, section 3.1)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.held_we", "u_reg_front.held_wdata", "u_reg_front.held_addr"]
+to = ["u_reg_bridge.command_we", "u_reg_bridge.command_wdata", "u_reg_bridge.command_addr"]
+reason = "request held stable while the request level crosses; the sample side takes it after the synchronized level changes (Specification, section 5.3)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_rdata"]
+to = ["u_reg_front.reg_rdata"]
+reason = "read data held stable while the acknowledge level crosses; the register side takes it after the synchronized level changes (Specification, section 5.3)"

@@ -14,10 +14,13 @@ top level `saltarello_trg`.
 
 ![The routed channel slice (run S4)](runs/pictures/trg_slice_routed.png)
 
+![The routed top level (run T5)](runs/pictures/saltarello_trg_routed.png)
+
 The design is **not signed off**. The slice is signed off (`SIGNOFF PASS
-trg_slice`, run S4). The top level is placed on the slice's views with its
-chains stitched and its clock tree rebuilt, and has reached global route; its
-detailed route, GDS and sign-off have not run.
+trg_slice`, run S4). The top level is routed to GDS on the slice's views and
+has a complete sign-off run (run T5), which fails on slack, clock slew and
+clock skew; the structure and crossing items of its first run are now listed
+in its configuration.
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -31,25 +34,27 @@ measured it. The runs are described in `runs/runs.rst`.
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
 | Slice setup at SS, 0.941 ns | WNS >= 0 | +32.9 ps (extracted) | S4 |
 | Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.6 ps (extracted) | S4 |
-| Top setup at SS | WNS >= 0 | -1,853.6 ps at the end of global route, -81.8 ps before its incremental reroute detoured two clock nets | T4 |
-| Top hold | WNS >= 0 | -710.4 ps at the end of global route, -116.2 ps before | T4 |
+| Top setup at SS | WNS >= 0 | -65.6 ps (extracted, 37 endpoints) | T5 |
+| Top hold | WNS >= 0 | -32.4 ps at FF (77 endpoints), -20.2 ps at TT | T5 |
+| Flat timing across the hierarchy | WNS >= 0 | setup -65.6 ps, hold -32.4 ps, all on the top's own paths | T5, own check |
 | Data slew, slice | at most 160 ps | no pin over | S4 |
-| Clock slew at every clock pin | at most 80 ps | slice 88.9 ps at the macro clock buffers at SS, top not measured | S4, own check |
+| Clock slew at every clock pin | at most 80 ps | slice 88.9 ps at the macro clock buffers at SS; top 209.1 ps, 71 pins over at SS | S4, T5, own check |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.40%, VSS 0.41% | S4 |
-| Static IR drop, top share | at most 2.5% | not measured | |
+| Static IR drop, top share | at most 2.5% | VDD 1.42%, VSS 1.06% | T5 |
 | Slice cells | 24,000 planned | 28,064 synthesized, 31,869 placed | S4 |
-| Top cells of its own | 13,000 planned | 15,952 synthesized | T1 |
+| Top cells of its own | 13,000 planned | 15,952 synthesized, 23,934 routed | T1, T5 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (S4) | F1, S4 |
-| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20 | F1 |
+| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20; the top's T5 draw 90% and 100% | F1, T5 |
 | Hold buffers after the ECO | under 8% of cell area | 3.44% before any ECO | S3, own check |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
 of commit 2f9c684, and T4's global route on those of the commit that records
-it. The hold-buffer share is S3's. No ECO has been run, and the production
+it. Run T5 was made on the files of the commit that records it. The
+hold-buffer share is S3's. No ECO has been run, and the production
 stepping's limits (10 ps hold uncertainty, 120 ps data slew) have not been
 applied. `flow/eco.tcl` is an untested outline of the ECO stage.
 
@@ -68,12 +73,22 @@ used, with coverage met at both levels (lines and branches above 99%).
 Coverage has been part of `make ci` since then. After freeze an RTL change
 needs a reason from a report, a review or a failing test.
 
-Open: the slice's own clock-slew check at SS (88.9 ps at the two macro clock
-buffers), the top's global-route repair, detailed route, GDS and sign-off,
-its static drop, flat timing across the hierarchy, the top's own clock-slew
-check, and the ECO. `make signoff` has not yet run from a clean checkout to
-the end, so its wall time is not recorded; the slice's stages took 82
-minutes at 8 threads (S4) and its sign-off 18 minutes at 4 cores. The known
+The top (run T5) is routed with no router violation, streamed to GDS, and
+passes DRC, LVS (metal traced to pins), static drop (1.42% against 2.5%),
+power, equivalence, gate-level simulation, coverage and mutants; its own
+scan-shift check passes on the final netlists.
+
+Open: the top's slack (setup -65.6 ps, hold -32.4 ps), its clock-network
+slew (209.1 ps at three clock gates against the 160 ps data limit, 71 clock
+pins over 80 ps) and port skew, the same misses in flat timing, the slice's
+own clock-slew check at SS (88.9 ps at the two macro clock buffers), and the
+ECO. The top's misses come from its clock tree: long unbuffered tree nets
+across the strip above the slices, and a balance made on one global route
+and read on another (`runs/t5_top_route.rst`). `make signoff` has not yet
+run from a clean checkout to the end, so its wall time is not recorded; the
+slice's stages took 82 minutes at 8 threads (S4), the top's from global
+route to GDS about 45 minutes (T5, detailed route 28 minutes at 12
+threads), and the top's sign-off 28 minutes at 12 cores. The known
 weaknesses are listed in `signoff/pending` and in the run records.
 
 ## Use
