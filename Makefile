@@ -16,6 +16,12 @@ export TMPDIR := /tmp
 YOSYS    ?= yosys
 OPENROAD ?= openroad
 SIGNOFF  ?= signoff
+
+# The machine's OpenROAD-flow-scripts install and the Python with klayout,
+# where the environment does not name them
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
 TIME     := /usr/bin/time -f "%e s, %M kB"
 
 # ----------------------------------------------------------------------------
