@@ -178,8 +178,15 @@ Worst setup path at SS, func (sign-off's ``timing/func/SS/setup.rpt``, cut)::
     clock uncertainty -0.0280, pessimism +0.0149, setup -0.0337    1.1590  required
                                                                   -0.0656  slack
 
-A second sign-off run with the ``[[allow]]`` and ``[[crossing]]`` entries
-follows in section 5.
+The second run (18:44 to 19:12 UTC), with the ``[[allow]]`` and
+``[[crossing]]`` entries and the same layout, is the recorded one::
+
+    SIGNOFF FAIL saltarello_trg (not signed off): 26 passed; failed: slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+structure passed 7 of 7 and crossings 7 of 7; the other figures are those of
+the first run.
 
 4 Own checks on the final netlists
 ==================================
@@ -200,6 +207,13 @@ follows in section 5.
 
 The flat figures equal the top's own: no path inside a slice or through a
 slice's ports is worse than the top's worst, at any corner.
+
+The project's target check (``make own-targets``) passes at both levels:
+slice outline 2:1 at 52.5% before the tree and hold repair, 0.5% SLVT at
+the top, three 10.04 um channels between the slices, every pin on its edge,
+and 13 cycles of latency. It reports the top's hold buffers as 5,361 cells,
+391.0 um2, 13.6% of the top's cell area, against the 8% that the
+specification sets after the ECO.
 
 ECO figures of the first routed top (``6_final.eco.rpt``, DR-8): 23,934
 cells, an allowance of 718 (3%), 133 data nets over 120 ps at SS and 188 hold

@@ -18,9 +18,8 @@ top level `saltarello_trg`.
 
 The design is **not signed off**. The slice is signed off (`SIGNOFF PASS
 trg_slice`, run S4). The top level is routed to GDS on the slice's views and
-has a complete sign-off run (run T5), which fails on slack, clock slew and
-clock skew; the structure and crossing items of its first run are now listed
-in its configuration.
+has a complete sign-off run (run T5: 26 checks pass; slack, clock slew and
+clock skew fail).
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -48,13 +47,13 @@ measured it. The runs are described in `runs/runs.rst`.
 | Top cells of its own | 13,000 planned | 15,952 synthesized, 23,934 routed | T1, T5 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (S4) | F1, S4 |
 | Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20; the top's T5 draw 90% and 100% | F1, T5 |
-| Hold buffers after the ECO | under 8% of cell area | 3.44% before any ECO | S3, own check |
+| Hold buffers after the ECO | under 8% of cell area | slice 3.30%, top 13.6%, before any ECO | S4, T5, own check |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
 of commit 2f9c684, and T4's global route on those of the commit that records
-it. Run T5 was made on the files of the commit that records it. The
-hold-buffer share is S3's. No ECO has been run, and the production
+it. Run T5 was made on the files of the commit that records it. No ECO has
+been run, and the production
 stepping's limits (10 ps hold uncertainty, 120 ps data slew) have not been
 applied. `flow/eco.tcl` is an untested outline of the ECO stage.
 
@@ -78,7 +77,8 @@ passes DRC, LVS (metal traced to pins), static drop (1.42% against 2.5%),
 power, equivalence, gate-level simulation, coverage and mutants; its own
 scan-shift check passes on the final netlists.
 
-Open: the top's slack (setup -65.6 ps, hold -32.4 ps), its clock-network
+Open: the top's slack (setup -65.6 ps, hold -32.4 ps), its hold-buffer
+share (13.6% of its cell area against 8% after the ECO), its clock-network
 slew (209.1 ps at three clock gates against the 160 ps data limit, 71 clock
 pins over 80 ps) and port skew, the same misses in flat timing, the slice's
 own clock-slew check at SS (88.9 ps at the two macro clock buffers), and the
