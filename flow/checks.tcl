@@ -37,8 +37,13 @@ proc check_constraints {} {
         if {$name eq "" || [string match "Warning:*" $name]} {
             continue
         }
+        # A top-level port has no instance pin in the database
         set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+        set db_pin "NULL"
+        if {$pin ne "NULL"} {
+            set db_pin [sta::sta_to_db_pin $pin]
+        }
+        if {$db_pin ne "NULL" && [$db_pin getNet] eq "NULL"} {
             incr open
         } else {
             lappend unconstrained $name

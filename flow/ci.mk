@@ -25,12 +25,35 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command at each level, then the
-# project's own checks. Takes hours, so it runs outside CI.
-signoff:
-	$(MAKE) --no-print-directory slice-final slice-views
-	$(SIGNOFF) run signoff/trg_slice.toml
-	$(MAKE) --no-print-directory top-final
-	$(SIGNOFF) run signoff/saltarello_trg.toml
-	$(MAKE) --no-print-directory own-signoff
+# project's own checks. Takes hours, so it runs outside CI. The slice's
+# sign-off runs beside the top's stages, which need only the slice's views.
+# A failed sign-off or own check does not stop the later ones; the target
+# fails at the end if any failed, and prints its wall time.
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_STATUS := build/signoff.status
 
-.PHONY: signoff
+signoff-slice: slice-final slice-views
+	@mkdir -p $(dir $(SIGNOFF_STATUS))
+	if $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/trg_slice.toml; then \
+	  echo "trg_slice sign-off PASS" >> $(SIGNOFF_STATUS); \
+	else echo "trg_slice sign-off FAIL" >> $(SIGNOFF_STATUS); fi
+
+signoff-top: top-final
+	@mkdir -p $(dir $(SIGNOFF_STATUS))
+	if $(SIGNOFF) run -j $(TOP_ROUTE_THREADS) signoff/saltarello_trg.toml; then \
+	  echo "saltarello_trg sign-off PASS" >> $(SIGNOFF_STATUS); \
+	else echo "saltarello_trg sign-off FAIL" >> $(SIGNOFF_STATUS); fi
+
+signoff:
+	@mkdir -p build; rm -f $(SIGNOFF_STATUS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j2 signoff-slice top-final; \
+	$(MAKE) --no-print-directory signoff-top; \
+	if $(MAKE) --no-print-directory own-signoff; then \
+	  echo "own checks PASS" >> $(SIGNOFF_STATUS); \
+	else echo "own checks FAIL" >> $(SIGNOFF_STATUS); fi; \
+	end=$$(date +%s); \
+	echo "make signoff: wall time $$((end - start)) s at NUM_THREADS=$(NUM_THREADS)" >> $(SIGNOFF_STATUS); \
+	cat $(SIGNOFF_STATUS); \
+	! grep -q FAIL $(SIGNOFF_STATUS)
+
+.PHONY: signoff signoff-slice signoff-top
