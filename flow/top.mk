@@ -42,7 +42,8 @@ $(eval $(call synth_stage,saltarello_trg,$(TOP_RTL),flow/top_config.tcl flow/abc
 # $(1) stage, $(2) script, $(3) input checkpoint, $(4) other inputs,
 # $(5) threads where the stage takes its own count
 define top_stage
-$(TOP)/$(1).inputs.sha: FORCE
+# The stamp hashes the slice's views, so they are built before it
+$(TOP)/$(1).inputs.sha: FORCE | $(SLICE_VIEWS) $(filter build/%,$(4))
 	@flow/stamp.sh $$@ $(2) $(TOP_OPEN) $(TOP_SDC) $(SLICE_VIEWS) $(4) -- NUM_THREADS=$(or $(5),$(NUM_THREADS)) TOP_VIEWS=$(TOP_VIEWS)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs.sha $(3) $(SLICE_VIEWS) | kit
