@@ -125,7 +125,9 @@ that ends at edge 6), and the top holds both inputs low until then.
 
 In the register domain, ``reg_rst`` is released at the third ``clk_reg`` edge
 after ``rst_reg_n`` rises, and a request held on ``reg_req`` can be taken at
-the fourth.
+the fourth. The same holds for ``reg_smp_rst`` after ``rst_smp_n`` rises, so a
+request held through a sample reset is taken at the fourth ``clk_reg`` edge
+after the release.
 
 3.3 Minimum lengths
 -------------------

@@ -46,8 +46,10 @@ signoff-top: top-final
 
 signoff:
 	@mkdir -p build; rm -f $(SIGNOFF_STATUS); start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j2 signoff-slice top-final; \
-	$(MAKE) --no-print-directory signoff-top; \
+	if ! $(MAKE) --no-print-directory -j2 signoff-slice top-final; then \
+	  echo "build FAIL: a level did not reach its GDS" >> $(SIGNOFF_STATUS); fi; \
+	if [ -f $(TOP)/6_final.gds ]; then $(MAKE) --no-print-directory signoff-top; \
+	else echo "saltarello_trg sign-off FAIL: not run, no GDS" >> $(SIGNOFF_STATUS); fi; \
 	if $(MAKE) --no-print-directory own-signoff; then \
 	  echo "own checks PASS" >> $(SIGNOFF_STATUS); \
 	else echo "own checks FAIL" >> $(SIGNOFF_STATUS); fi; \

@@ -404,7 +404,8 @@ if {$slice_mean > $top_mean + 8.0} {
 
 # Timing repair removed the root delay buffer and resized tree buffers, which
 # undid the balance, so every buffer and net of the clock network is kept
-# as built from here on.
+# as built from here on. The clock gates stay free: a dont_touch gate
+# stopped repair_design with RSZ-3006 on a net to its enable.
 proc keep_clock_network {net} {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
@@ -413,7 +414,9 @@ proc keep_clock_network {net} {
         if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} $master]} {
             continue
         }
-        $inst setDoNotTouch 1
+        if {[string match BUF* $master]} {
+            $inst setDoNotTouch 1
+        }
         set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
         if {[$output getNet] ne "NULL"} {
             keep_clock_network [$output getNet]

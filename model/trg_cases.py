@@ -53,6 +53,7 @@ OP_REQ_START    = 0x14
 OP_XFER_RESET   = 0x15
 OP_MEASURE_XFER = 0x16
 OP_WATCHDOG     = 0x17
+OP_HELD_RESET   = 0x18
 
 NO_RECORD  = 0xFFFFFFFF
 XFER_SWEEP = 60
@@ -386,6 +387,10 @@ class Runner:
             if op[1] & 1:
                 on_edge = first and op[4] >= 0
                 self.sample_reset(index, traffic, op[2] if on_edge else None)
+        elif kind == 'held_reset':
+            if traffic:
+                raise CaseError('a read held through a reset needs a stall')
+            self.sample_reset(index, traffic)
         elif kind == 'xfer_reset':
             if op[1] & 1:
                 self.sample_reset(index, traffic)
@@ -543,6 +548,8 @@ def encode_ops(ops, values, model_cycles):
             _, which, offset, address, data, old, reset = op
             lines.append(command(OP_XFER_RESET, aux=which | (offset & 0xFFFF) << 8, a=address,
                                  b=data, c=old, d=reset))
+        elif kind == 'held_reset':
+            lines.append(command(OP_HELD_RESET, a=op[1]))
         elif kind == 'end':
             lines.append(command(OP_END))
         else:
@@ -843,7 +850,11 @@ def resets():
     violation_traffic(sc, 80, rng)
     sc.sync([('wait_walk', 0xF), ('read', TRG_CTRL)] + trigger_config() + clear_counters())
     violation_traffic(sc, 180, rng)
-    sc.finish(counters() + top_counts() + [('read_stamp',)])
+    sc.sync(counters() + top_counts() + [('read_stamp',)])
+
+    # A STAMP_LO read held through a sample reset, taken at the fourth
+    # register edge after the release
+    sc.finish([('held_reset', 6), ('read', TRG_CTRL), ('read', REC_COUNT), ('read_stamp',)])
     return sc
 
 

@@ -41,6 +41,21 @@ them visible at the ports:
   open. The bridge samples ``cfg_rdata`` while the slice's acknowledge is still
   high, when both versions hold the same value.
 * ``reset_sync.sv:13`` leaves the first stage of one reset synchronizer
-  without reset. It can only change the register side's release by one cycle
-  after the second sample reset, which no port check can separate from clock
-  phase.
+  without reset. It moves the register side's release one ``clk_reg`` edge
+  earlier after a second sample reset. This survivor was later caught (see
+  below).
+
+After run T5 a held read through a sample reset was added to the ``resets``
+case: a ``STAMP_LO`` read raised during a sample reset must be taken at the
+fourth ``clk_reg`` edge after ``rst_smp_n`` rises, with the same sample-edge
+count as a read on an idle port. The ``reset_sync.sv`` mutant fails it
+(``BENCH FAIL held read: STAMP 12, 0 edges after register edge 4, not 5 to
+5``), and the top's mutants check on the T5 draw then caught 28 of 30.
+
+The other two remain. For ``trg_sequence.sv:146`` a SAT proof in Yosys (in a
+scratch folder, not kept in the repository) showed that, with a channel's
+valid slots in time order as the interface requires, removing every
+``ended`` term leaves the earliest fire unchanged, and the same proof fails
+without the ordering premise. For the clock-gate mutant, a monitor in a
+scratch copy of the bench counted no read-data capture with the slice's
+acknowledge low in any of the 12 runs.

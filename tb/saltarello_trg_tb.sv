@@ -34,6 +34,7 @@ module saltarello_trg_tb;
   localparam bit [7:0] OP_XFER_RESET   = 8'h15;
   localparam bit [7:0] OP_MEASURE_XFER = 8'h16;
   localparam bit [7:0] OP_WATCHDOG     = 8'h17;
+  localparam bit [7:0] OP_HELD_RESET   = 8'h18;
 
   localparam bit [7:0] FLAG_SYNC = 8'h01;
   localparam bit [7:0] FLAG_END  = 8'h04;
@@ -447,16 +448,17 @@ module saltarello_trg_tb;
     reg_wdata = '0;
   end
 
-  task automatic access(input bit we, input bit [15:0] address, input bit [31:0] wdata,
-                        output bit [31:0] rdata);
-    int waited;
-    @(posedge clk_reg);
-    #(REG_DRIVE);
+  task automatic raise_request(input bit we, input bit [15:0] address,
+                               input bit [31:0] wdata);
     reg_req = 1'b1;
     reg_we = we;
     reg_addr = address;
     reg_wdata = wdata;
-    access_start_cycle = cycle_count;
+  endtask
+
+  // Wait for reg_ack, take the read data and finish the handshake
+  task automatic complete(input bit we, input bit [15:0] address, output bit [31:0] rdata);
+    int waited;
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -481,6 +483,15 @@ module saltarello_trg_tb;
         return;
       end
     end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic access(input bit we, input bit [15:0] address, input bit [31:0] wdata,
+                        output bit [31:0] rdata);
+    @(posedge clk_reg);
+    #(REG_DRIVE);
+    raise_request(we, address, wdata);
+    access_start_cycle = cycle_count;
+    complete(we, address, rdata);
   endtask
 
   task automatic write(input bit [15:0] address, input bit [31:0] data);
@@ -657,6 +668,67 @@ module saltarello_trg_tb;
       end
     endcase
     activity = "";
+  endtask
+
+  // ==========================================================================
+  // Read held through a sample reset
+  // ==========================================================================
+
+  // A STAMP_LO read on an idle port is taken at the next register edge, and
+  // its STAMP gives the sample edges from there to the read. A read held
+  // through a sample reset must be taken at the fourth register edge after
+  // rst_smp_n rises and show the same count. The reset is released between
+  // two sample edges, away from the register edges.
+  task automatic held_read_reset(input int calibrations);
+    int unsigned take_cycle;
+    bit [31:0]   data;
+    int          delay;
+    int          least;
+    int          most;
+    least = 1 << 30;
+    most = -(1 << 30);
+
+    // Delay of a read on an idle port
+    for (int number = 0; number < calibrations; number++) begin
+      repeat (4 + number) @(posedge clk_reg);
+      #(REG_DRIVE);
+      raise_request(1'b0, STAMP_LO_ADDR, '0);
+      @(posedge clk_reg);
+      take_cycle = cycle_count;
+      complete(1'b0, STAMP_LO_ADDR, data);
+      delay = int'(data) + STAMP_EDGE - int'(take_cycle - release_cycle[epoch]);
+      least = (delay < least) ? delay : least;
+      most = (delay > most) ? delay : most;
+    end
+    $display("STAMP_LO read on an idle port: %0d to %0d sample edges after its register edge",
+             least, most);
+
+    // Sample reset with the read raised in it
+    repeat (4) @(posedge clk_reg);
+    #(REG_DRIVE);
+    epoch++;
+    rst_smp_n = 1'b0;
+    smp_fall_time = $realtime;
+    any_reset_time = $realtime;
+    @(posedge clk_reg);
+    #(REG_DRIVE);
+    raise_request(1'b0, STAMP_LO_ADDR, '0);
+    repeat (4) @(posedge clk_reg);
+    repeat (2) @(posedge clk_smp);
+    #(smp_period / 2.0);
+    rst_smp_n = 1'b1;
+    any_reset_time = $realtime;
+    note_smp_release();
+
+    // Taken at the fourth register edge
+    repeat (4) @(posedge clk_reg);
+    take_cycle = cycle_count;
+    complete(1'b0, STAMP_LO_ADDR, data);
+    delay = int'(data) + STAMP_EDGE - int'(take_cycle - release_cycle[epoch]);
+    if (delay < least || delay > most) begin
+      fail($sformatf("held read: STAMP %0d, %0d edges after register edge 4, not %0d to %0d",
+                     data, delay, least, most));
+    end
   endtask
 
   // ==========================================================================
@@ -848,6 +920,7 @@ module saltarello_trg_tb;
                            transfer_sweep));
           end
         end
+        OP_HELD_RESET: held_read_reset(int'(a));
         OP_XFER_RESET: begin
           xfer_reset(int'(aux[1:0]), int'($signed(aux[23:8])), a[15:0], b, c, d);
         end

@@ -1,0 +1,721 @@
+# ============================================================================
+# top_route_repair.tcl : clock and timing repair on the routed top
+# ============================================================================
+
+set corners {ss ff}
+set ::clock_tree_built 1
+source flow/top_open.tcl
+
+set out        $::env(OUT)
+set base       [file rootname $out]
+set report_dir $::env(REPORT_DIR)
+set stage      $::env(STAGE)
+set block      [ord::get_db_block]
+set repair_round $::env(REPAIR_ROUND)
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed input
+# ----------------------------------------------------------------------------
+
+# Extraction rewrites the wires and drops the router's patches, so the input
+# is extracted in a session of its own
+set input_spef $base.input.spef
+if {[info exists ::env(INPUT_SPEF)]} {
+    set input_spef $::env(INPUT_SPEF)
+} else {
+set extract_commands [join [list \
+    "source flow/kit.tcl" \
+    "read_db $::env(INPUT)" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file \$kit_dir/rcx_patterns.rules" \
+    "write_spef $input_spef" \
+] "\n"]
+exec -ignorestderr openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit \
+    << $extract_commands >@ stdout 2>@ stderr
+}
+foreach corner $corners {
+    read_spef -corner $corner $input_spef
+}
+
+
+proc repair_reports {tag} {
+    global report_dir stage corners
+    set prefix $report_dir/$stage.$tag
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} > $prefix.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} > $prefix.hold.rpt
+    set summary_file $prefix.summary
+    file delete $summary_file
+    foreach corner $corners {
+        foreach delay {max min} {
+            report_checks -scenes $corner -path_delay $delay -group_path_count 1 -format end >> $summary_file
+        }
+    }
+    report_tns >> $summary_file
+    report_design_area >> $summary_file
+    puts [read [open $summary_file]]
+}
+repair_reports input
+
+# ----------------------------------------------------------------------------
+# Start of the repair
+# ----------------------------------------------------------------------------
+
+# Fill comes out, so that new and resized cells find room, and goes back in
+# ahead of the route. Every cell's master and place, and every net's pins,
+# are kept to find what the repair changed.
+remove_fillers
+
+proc layout_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
+        dict set cells [$inst getName] [list [$master getName] {*}[$inst getOrigin] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [dict create cells $cells nets $nets]
+}
+set start [layout_snapshot]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+if {![grt::have_routes]} {
+    error "the database holds no global routes"
+}
+
+# Nets that the repair changes are estimated from placement, every other
+# net keeps its extracted parasitics. The incremental route starts only
+# after the repair: with it running, repair_timing stopped with GRT-0703.
+set_wire_rc -clock -layer M5
+est::set_parasitics_src placement
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+# Nets of the clock network below both ports, through tree buffers and
+# clock gates, in order from the root
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {clk_smp clk_reg} {
+        set front [list [[$block findBTerm $port] getNet]]
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                lappend nets $net
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match BUF* $master]} {
+                        set output [[$inst findITerm Y] getNet]
+                    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                        set output [[$inst findITerm GCLK] getNet]
+                    } else {
+                        continue
+                    }
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    return $nets
+}
+
+# Clock gates are left free, since a dont_touch gate stops repair on the
+# net to its enable (RSZ-3006)
+proc keep_clock_network {kept} {
+    foreach net [clock_network_nets] {
+        $net setDoNotTouch $kept
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {!$kept || [string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch $kept
+            }
+        }
+    }
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc pin_slew {iterm} {
+    return [get_property [get_pins [$iterm getName]] slew_max]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# The tree stage made the clock network dont_touch, which odb enforces on
+# every connection, so it is released for the repair and kept again after it
+keep_clock_network 0
+
+# ----------------------------------------------------------------------------
+# Clock repeaters
+# ----------------------------------------------------------------------------
+
+# The tree builder left nets of 90 to 200 um between the strip above the
+# slices and the clock gates at its east end, whose far pins read 100 to
+# 209 ps of slew at SS on the routed wires. Loads over the slew goal are
+# gathered in clusters, each cluster gets a buffer at its centre, and
+# repeaters follow the net's path back to the driver at a fixed span. The
+# path runs in an L that stays clear of the slices and macros.
+set clock_slew_goal  55.0
+set cluster_radius   25.0
+set repeater_span    40.0
+set repeater_cell    BUFx12f_ASAP7_75t_L
+
+set blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blockages [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}] \
+                                [expr {[ord::dbu_to_microns [$box yMin]] - 2.0}] \
+                                [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}] \
+                                [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]]
+    }
+}
+
+proc blocked {x y} {
+    foreach box $::blockages {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Point at a distance along an L path from (x0 y0) over (xc yc) to (x1 y1)
+proc path_point {path distance} {
+    lassign $path x0 y0 xc yc x1 y1
+    set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+    if {$distance <= $first} {
+        set fraction [expr {$first > 0 ? $distance / $first : 0.0}]
+        return [list [expr {$x0 + ($xc - $x0) * $fraction}] [expr {$y0 + ($yc - $y0) * $fraction}]]
+    }
+    set second [expr {abs($x1 - $xc) + abs($y1 - $yc)}]
+    set fraction [expr {$second > 0 ? ($distance - $first) / $second : 0.0}]
+    return [list [expr {$xc + ($x1 - $xc) * $fraction}] [expr {$yc + ($y1 - $yc) * $fraction}]]
+}
+
+# The L with fewer points over a slice or macro, and each blocked point
+# moved along the path to the nearest clear one
+proc repeater_points {x0 y0 x1 y1 count span} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set best ""
+    foreach path [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]] {
+        set hits 0
+        for {set distance 0.0} {$distance <= $length} {set distance [expr {$distance + 2.0}]} {
+            incr hits [blocked {*}[path_point $path $distance]]
+        }
+        if {$best eq "" || $hits < $best_hits} {
+            set best $path
+            set best_hits $hits
+        }
+    }
+    set points {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set target [expr {$length - $i * $span}]
+        set found ""
+        for {set shift 0.0} {$shift <= $span / 2} {set shift [expr {$shift + 2.0}]} {
+            foreach distance [list [expr {$target - $shift}] [expr {$target + $shift}]] {
+                if {$found eq "" && $distance > 0 && $distance < $length
+                    && ![blocked {*}[path_point $best $distance]]} {
+                    set found [path_point $best $distance]
+                }
+            }
+        }
+        if {$found ne ""} {
+            lappend points $found
+        }
+    }
+    return $points
+}
+
+set repeater_count 0
+proc new_clock_buffer {net loads x y} {
+    incr ::repeater_count
+    set name clkrep_$::repeater_count
+    set pins {}
+    foreach load $loads {
+        lappend pins [$load getName]
+    }
+    insert_buffer -net [$net getName] -load_pins [get_pins $pins] -buffer_cell $::repeater_cell \
+        -buffer_name $name -location [list $x $y]
+    set buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    return $buffer
+}
+
+proc repeat_net {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    lassign [pin_center $driver] dx dy
+    set loads {}
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend loads $iterm
+        if {[pin_slew $iterm] > $::clock_slew_goal} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        return 0
+    }
+    set added 0
+    while {[llength $far]} {
+        set seed ""
+        foreach iterm $far {
+            lassign [pin_center $iterm] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$seed eq "" || $distance > $seed_distance} {
+                set seed $iterm
+                set seed_distance $distance
+            }
+        }
+        lassign [pin_center $seed] sx sy
+        set members {}
+        set rest {}
+        foreach iterm $loads {
+            lassign [pin_center $iterm] x y
+            if {abs($x - $sx) + abs($y - $sy) <= $::cluster_radius} {
+                lappend members $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set loads $rest
+        set far [lmap iterm $far {expr {[lsearch -exact $members $iterm] < 0 ? $iterm : [continue]}}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $members {
+            lassign [pin_center $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set cx [expr {$sum_x / [llength $members]}]
+        set cy [expr {$sum_y / [llength $members]}]
+        # A lone load needs only the repeaters on its way
+        if {[llength $members] == 1} {
+            set head [lindex $members 0]
+        } else {
+            set head [[new_clock_buffer $net $members $cx $cy] findITerm A]
+            incr added
+        }
+        set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        set count [expr {int(ceil($length / $::repeater_span)) - 1}]
+        set span [expr {$length / ($count + 1)}]
+        foreach point [repeater_points $dx $dy $cx $cy $count $span] {
+            set head [[new_clock_buffer $net [list $head] {*}$point] findITerm A]
+            incr added
+        }
+        puts [format "clock: %s, %d loads at %.0f um, %d buffers in all" \
+            [$net getName] [llength $members] $length $added]
+    }
+    return $added
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set added 0
+    foreach net [clock_network_nets] {
+        incr added [repeat_net $net]
+    }
+    puts "clock: repeater round $round, $added buffers"
+    if {!$added} {
+        break
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# Register clock pins below a net through tree buffers, and the gates met
+proc tree_sinks {net} {
+    set flops {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend gates $inst
+        } elseif {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lassign [tree_sinks $output] below_flops below_gates
+                lappend flops {*}$below_flops
+                lappend gates {*}$below_gates
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend flops $iterm
+        }
+    }
+    return [list $flops $gates]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Delay buffers go in ahead of one pin while the registers below it are
+# early by more than the tolerance and by more than half a buffer's delay
+set delay_cell        BUFx4_ASAP7_75t_L
+set balance_tolerance 6.0
+set delay_count       0
+proc delay_ahead {iterm flops target} {
+    set mean [mean_arrival $flops]
+    set step 12.0
+    set added 0
+    while {$target - $mean > max($::balance_tolerance, $step / 2) && $added < 8} {
+        incr ::delay_count
+        set name clkdelay_$::delay_count
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins [$iterm getName]] \
+            -buffer_cell $::delay_cell -buffer_name $name -location [pin_center $iterm]
+        set buffer [[net_driver [$iterm getNet]] getInst]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        incr added
+        set before $mean
+        set mean [mean_arrival $flops]
+        set step [expr {max(4.0, $mean - $before)}]
+        set iterm [$buffer findITerm A]
+    }
+    return [list $added $mean]
+}
+
+# Slice insertion from the slice's slow view
+set text [read [open $block_views/trg_slice_ss.lib]]
+set pin_at [string first {pin("clk_smp")} $text]
+set path_at [string first max_clock_tree_path $text $pin_at]
+regexp -start $path_at {values\("([0-9.]+)"\)} $text -> slice_insertion
+
+set port_net  [[$block findBTerm clk_smp] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set smp_net   [[$port_buffer findITerm Y] getNet]
+set slice_pins {}
+set top_root  ""
+foreach iterm [$smp_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    if {[string match clkbuf_slices_root* [[$iterm getInst] getName]]} {
+        foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set branch [[[$load getInst] findITerm Y] getNet]
+                foreach pin [$branch getITerms] {
+                    if {[$pin isInputSignal]} {
+                        lappend slice_pins $pin
+                    }
+                }
+            }
+        }
+    } else {
+        set top_root $iterm
+    }
+}
+
+# Top registers against the slices
+set slice_target [expr {[mean_arrival $slice_pins] + $slice_insertion}]
+set top_net [[[$top_root getInst] findITerm Y] getNet]
+set top_flops [lindex [tree_sinks $top_net] 0]
+foreach gate [lindex [tree_sinks $top_net] 1] {
+    lappend top_flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+}
+set before [mean_arrival $top_flops]
+if {$before < $slice_target} {
+    lassign [delay_ahead $top_root $top_flops $slice_target] added after
+    puts [format "balance: slices at %.1f ps (insertion %s), top registers %.1f ps, %d root delay buffers, now %.1f ps" \
+        $slice_target $slice_insertion $before $added $after]
+} else {
+    # The top is late, so the slices' feed is delayed instead
+    set feed_pin [lindex [lsearch -all -inline -not -exact [lmap iterm [$smp_net getITerms] \
+        {expr {[$iterm isInputSignal] && $iterm ne $top_root ? $iterm : ""}}] ""] 0]
+    lassign [delay_ahead $feed_pin $slice_pins [expr {$before - $slice_insertion}]] added after
+    puts [format "balance: top registers at %.1f ps, slices %.1f ps (insertion %s), %d feed delay buffers, now %.1f ps" \
+        $before $slice_target $slice_insertion $added [expr {$after + $slice_insertion}]]
+}
+
+# Gated groups against the ungated registers of their clock
+foreach port {clk_smp clk_reg} {
+    set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    lassign [tree_sinks [[$port_buffer findITerm Y] getNet]] free_flops gates
+    set free_flops [lmap iterm $free_flops {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+    set target [mean_arrival $free_flops]
+    puts [format "balance: %s, %d ungated registers at %.1f ps" $port [llength $free_flops] $target]
+    foreach gate $gates {
+        set gated_flops [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+        if {![llength $gated_flops]} {
+            continue
+        }
+        set before [mean_arrival $gated_flops]
+        lassign [delay_ahead [$gate findITerm CLK] $gated_flops $target] added after
+        puts [format "balance: %s, %d registers at %.1f ps, %d delay buffers, now %.1f ps" \
+            [$gate getName] [llength $gated_flops] $before $added $after]
+    }
+}
+
+# The port budgets count from the mean arrival, which the repair moved
+read_constraints $flow_sdc
+
+keep_clock_network 1
+report_clock_skew
+repair_reports clock
+
+# Clock pins still over the goal, on the estimate
+set over {}
+foreach net [clock_network_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [pin_slew $iterm] > $clock_slew_goal} {
+            lappend over [format "%-60s %6.1f" [$iterm getName] [pin_slew $iterm]]
+        }
+    }
+}
+puts "clock: [llength $over] clock pins over $clock_slew_goal ps at SS"
+puts [join [lrange $over 0 19] "\n"]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The first round repairs the clock alone. Estimates of new clock nets were
+# up to 50 ps off their routed delay either way, and hold repair on them
+# added 1,475 buffers for misses that the route did not have. The second
+# round repairs setup and hold on the extracted clock.
+if {$repair_round == 2} {
+    repair_timing -setup -setup_margin 10 -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+    repair_reports repaired
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only new and resized cells move
+set start_cells [dict get $start cells]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
+        continue
+    }
+    if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+set end       [layout_snapshot]
+set end_cells [dict get $end cells]
+set added   0
+set resized 0
+set moved   0
+set removed 0
+set touched {}
+dict for {name cell} $end_cells {
+    if {![dict exists $start_cells $name]} {
+        incr added
+    } elseif {[lindex $cell 0] ne [lindex [dict get $start_cells $name] 0]} {
+        incr resized
+    } elseif {$cell ne [dict get $start_cells $name]} {
+        incr moved
+    } else {
+        continue
+    }
+    dict set touched $name 1
+}
+dict for {name cell} $start_cells {
+    if {![dict exists $end_cells $name]} {
+        incr removed
+    }
+}
+puts "repair: $added cells added, $resized resized, $moved moved, $removed removed"
+
+# A net is routed again when its pins changed or one of its cells moved
+set start_nets [dict get $start nets]
+set rerouted {}
+dict for {name pins} [dict get $end nets] {
+    set dirty [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $touched [lindex $pin 0]]} {
+            set dirty 1
+        }
+    }
+    if {$dirty} {
+        lappend rerouted [$block findNet $name]
+    }
+}
+puts "repair: [llength $rerouted] nets to route again"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# The incremental route takes the nets whose pins are touched after it
+# starts: one pin of each changed net is disconnected and connected again.
+# A net made by the repair is unknown to it and was left without a route,
+# so each new net is made again, with its pins, after the start.
+keep_clock_network 0
+global_route -start_incremental
+set changed_nets {}
+foreach net $rerouted {
+    if {![dict exists $start_nets [$net getName]]} {
+        set name [$net getName]
+        set type [$net getSigType]
+        $net rename ${name}_repair
+        set remade [odb::dbNet_create $block $name]
+        $remade setSigType $type
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $remade
+        }
+        odb::dbNet_destroy $net
+        continue
+    }
+    lappend changed_nets $net
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+        set iterm [lindex $iterms 0]
+        set inst [$iterm getInst]
+        set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch [lindex $kept 0]
+        $net setDoNotTouch [lindex $kept 1]
+    }
+}
+destroy_wires $changed_nets
+keep_clock_network 1
+global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion.rpt
+
+set route_args [list -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 5 \
+    -save_guide_updates -verbose 1]
+
+# The router can stop with DRT-1231 on a pin of an untouched net next to a
+# new cell. Such nets lose their wires too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set blocked_nets {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend blocked_nets [$iterm getNet]
+        }
+    }
+    if {$attempt == 3 || ![llength $blocked_nets]} {
+        error "detailed route failed: $message"
+    }
+    puts "repair: route attempt $attempt stopped on [llength $blocked_nets] pins without access"
+    destroy_wires [lsort -unique $blocked_nets]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    set antennas [check_antennas -report_file $report_dir/$stage.antenna$round.rpt]
+    puts "antenna round $round: $antennas nets break the rule"
+    if {$antennas == 0} {
+        break
+    }
+    repair_antennas
+    detailed_route {*}$route_args
+}
+
+write_db ${base}_unfilled.odb
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fillers {}
+foreach vt $vts {
+    foreach cell $fill_cells {
+        lappend fillers [regsub {_L$} $cell _$vt]
+    }
+}
+filler_placement $fillers
+
+# global_connect skips dont_touch cells, the new clock buffers among them
+keep_clock_network 0
+global_connect
+keep_clock_network 1
+check_placement -verbose
+check_supply_pins
+
+if {![design_is_routed -verbose]} {
+    puts "route: nets are left unrouted"
+}
+puts "route: [drt::detailed_route_num_drvs] router violations"
+
+write_db $out
