@@ -413,7 +413,9 @@ set balance_tolerance 6.0
 set delay_count       0
 proc delay_ahead {iterm flops target} {
     set mean [mean_arrival $flops]
-    set step 12.0
+    # A BUFx4 adds 25 to 33 ps at SS on these nets; a first guess of 12 ps
+    # put one in for a 6.5 ps gap and left the slices 22 ps late
+    set step 25.0
     set added 0
     while {$target - $mean > max($::balance_tolerance, $step / 2) && $added < 8} {
         incr ::delay_count

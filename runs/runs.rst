@@ -30,6 +30,9 @@ area without fill and taps.
    S4    slice signed off             sign-off, PASS            +32.9     0         +11.6    0        0     4,072
    T4    top tree on the S4 views     global route              -1,853.6  -1.0e6    -710.4   0        n/a   n/a
    T5    top routed and signed off    sign-off, FAIL            -65.6     -1,652    -32.4    0        0     2,877
+   C1    make signoff, clean clone    top tree stage, stopped   +36.9     0         +10.8    0        0     4,066
+   T6    top repaired on its route    sign-off, FAIL            -54.9     -950      -6.0     0        0     2,961
+   C2    make signoff, clean clone    top detailed route        +30.1     0         +12.2    0        0     4,069
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -40,9 +43,10 @@ router count stopped in the third pass. S3's
 and S4's figures are the sign-off command's, with extracted parasitics. T4's
 are the global route's parasitics at the end of the stage, after its
 incremental reroute had detoured two clock nets (-81.8 ps and -116.2 ps
-before it). T5's are the sign-off command's, extracted, on the top's own
-paths with the slices timed by their views; its TNS is the flow's final
-report at SS.
+before it). T5's and T6's are the sign-off command's, extracted, on the top's
+own paths with the slices timed by their views; their TNS is the flow's
+final report at SS. C1's and C2's figures are those of their rebuilt
+slices' sign-off; neither run reached the top's sign-off.
 
 2 Records
 =========
@@ -54,8 +58,11 @@ report at SS.
 * S4: s4_slice_signoff.rst
 * T4: t4_top_clock_tree.rst
 * T5: t5_top_route.rst
+* C1 and C2: c1_clean_rebuild.rst
+* T6: t6_top_route_repair.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by
 ``signoff run signoff/trg_slice.toml --record`` (S4) and
-``signoff run signoff/saltarello_trg.toml --record`` (T5).
+``signoff run signoff/saltarello_trg.toml --record`` (T6, which replaced
+T5's rows).

@@ -17,9 +17,11 @@ top level `saltarello_trg`.
 ![The routed top level (run T5)](runs/pictures/saltarello_trg_routed.png)
 
 The design is **not signed off**. The slice is signed off (`SIGNOFF PASS
-trg_slice`, run S4). The top level is routed to GDS on the slice's views and
-has a complete sign-off run (run T5: 26 checks pass; slack, clock slew and
-clock skew fail).
+trg_slice`, run S4), but two rebuilds of the slice from clean checkouts
+(runs C1 and C2) missed data slew by 0.1 to 7 ps and, once, the drop limit.
+The top level is routed to GDS on the S4 slice's views, repaired on its
+routed wires, and has a complete sign-off run (run T6: slack, electrical and
+clocks fail).
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -33,26 +35,28 @@ measured it. The runs are described in `runs/runs.rst`.
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
 | Slice setup at SS, 0.941 ns | WNS >= 0 | +32.9 ps (extracted) | S4 |
 | Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.6 ps (extracted) | S4 |
-| Top setup at SS | WNS >= 0 | -65.6 ps (extracted, 37 endpoints) | T5 |
-| Top hold | WNS >= 0 | -32.4 ps at FF (77 endpoints), -20.2 ps at TT | T5 |
+| Top setup at SS | WNS >= 0 | -54.9 ps (extracted, 39 endpoints); scan-out output -8.4 ps | T6 |
+| Top hold | WNS >= 0 | -6.0 ps at FF (33 endpoints) | T6 |
 | Flat timing across the hierarchy | WNS >= 0 | setup -65.6 ps, hold -32.4 ps, all on the top's own paths | T5, own check |
 | Data slew, slice | at most 160 ps | no pin over | S4 |
-| Clock slew at every clock pin | at most 80 ps | slice 88.9 ps at the macro clock buffers at SS; top 209.1 ps, 71 pins over at SS | S4, T5, own check |
+| Clock slew at every clock pin | at most 80 ps | slice 88.9 ps at the macro clock buffers at SS; top 92.0 ps, 3 pins over at SS | S4, T6, own check |
+| Data slew, top | at most 160 ps | 173.8 ps, 6 pins over at SS | T6 |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
-| Static IR drop, slice share | at most 0.5% | VDD 0.40%, VSS 0.41% | S4 |
+| Static IR drop, slice share | at most 0.5% | VDD 0.40%, VSS 0.41% (S4); VSS 0.585% in the rebuild C2 | S4, C2 |
 | Static IR drop, top share | at most 2.5% | VDD 1.42%, VSS 1.06% | T5 |
 | Slice cells | 24,000 planned | 28,064 synthesized, 31,869 placed | S4 |
-| Top cells of its own | 13,000 planned | 15,952 synthesized, 23,934 routed | T1, T5 |
+| Top cells of its own | 13,000 planned | 15,952 synthesized, 24,909 routed | T1, T6 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (S4) | F1, S4 |
-| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20; the top's T5 draw 90% and 100% | F1, T5 |
-| Hold buffers after the ECO | under 8% of cell area | slice 3.30%, top 13.6%, before any ECO | S4, T5, own check |
+| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20; the top's T5 draw 28/30 with the held-read test | F1, T5 |
+| Hold buffers after the ECO | under 8% of cell area | slice 3.30%, top 15.4%, before any ECO | S4, T6, own check |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
 of commit 2f9c684, and T4's global route on those of the commit that records
-it. Run T5 was made on the files of the commit that records it. No ECO has
+it. Run T5 was made on the files of the commit that records it, and run
+T6 on T5's routed database with the repair script of commit 5c61dab. No ECO has
 been run, and the production
 stepping's limits (10 ps hold uncertainty, 120 ps data slew) have not been
 applied. `flow/eco.tcl` is an untested outline of the ECO stage.
@@ -72,23 +76,31 @@ used, with coverage met at both levels (lines and branches above 99%).
 Coverage has been part of `make ci` since then. After freeze an RTL change
 needs a reason from a report, a review or a failing test.
 
-The top (run T5) is routed with no router violation, streamed to GDS, and
-passes DRC, LVS (metal traced to pins), static drop (1.42% against 2.5%),
-power, equivalence, gate-level simulation, coverage and mutants; its own
-scan-shift check passes on the final netlists.
+The top (run T6) is routed with no router violation, streamed to GDS, and
+passes DRC, LVS (metal traced to pins), static drop, power, equivalence,
+gate-level simulation, coverage and mutants; its own scan-shift check
+passes on the final netlists. Run T6 repaired T5's routed top in two rounds
+(`flow/top_route_repair.tcl`): clock repeaters and balance, then setup and
+hold repair on the extracted clock, each with an incremental route.
 
-Open: the top's slack (setup -65.6 ps, hold -32.4 ps), its hold-buffer
-share (13.6% of its cell area against 8% after the ECO), its clock-network
-slew (209.1 ps at three clock gates against the 160 ps data limit, 71 clock
-pins over 80 ps) and port skew, the same misses in flat timing, the slice's
-own clock-slew check at SS (88.9 ps at the two macro clock buffers), and the
-ECO. The top's misses come from its clock tree: long unbuffered tree nets
-across the strip above the slices, and a balance made on one global route
-and read on another (`runs/t5_top_route.rst`). `make signoff` has not yet
-run from a clean checkout to the end, so its wall time is not recorded; the
-slice's stages took 82 minutes at 8 threads (S4), the top's from global
-route to GDS about 45 minutes (T5, detailed route 28 minutes at 12
-threads), and the top's sign-off 28 minutes at 12 cores. The known
+Open: the top's slack (setup -54.9 ps, hold -6.0 ps at FF), its data slew
+(6 pins up to 173.8 ps on rerouted nets), its port skew (63.9 ps against
+47.1 ps at SS, 274 of 585 port registers) and one clock pin at 87.6 ps at
+TT, its hold-buffer share (15.4% of its cell area against 8% after the
+ECO), the slice's own clock-slew check at SS (88.9 ps at the two macro
+clock buffers), the slice's margins on a rebuild, and the ECO. The clock
+repeaters bound the tree's slew but left the ungated branches that they
+serve up to 100 ps late, which now sets the worst setup path and the port
+skew (`runs/t6_top_route_repair.rst`); the tree builder should place them
+itself, so that its balance counts them.
+
+`make signoff` has run twice from a clean checkout and has not reached its
+end (`runs/c1_clean_rebuild.rst`). Run C1 stopped in the top's tree stage
+(RSZ-3006, now mended) after 2 hours, and run C2 was stopped in the top's
+detailed route when this work landed; its wall time is not recorded. Each
+rebuild of the slice is a new layout, because synthesis orders the netlist
+differently on every run, and the two rebuilt slices failed sign-off on
+data slew (160.1 and 167.2 ps) and once on drop (0.585%). The known
 weaknesses are listed in `signoff/pending` and in the run records.
 
 ## Use
