@@ -83,8 +83,10 @@ synthesized netlist, and its sign-off failed again, on other margins::
 
 Setup was +30.1 ps and hold +12.2 ps. The top's tree stage passed this time
 (the clock gates free of dont_touch), and its two global-route stages
-ended at 00:06. The run was stopped at the landing of this work, in the
-top's detailed route, so ``make signoff`` still has no wall time to the end.
+ended at 00:06. The run was stopped at 00:28, in the first pass of the
+top's detailed route (40% done), since it could not reach its end before
+this work landed and the machine was needed for the sign-off of run T6, so
+``make signoff`` still has no wall time to the end.
 
 The three slices built from the same files (S4, C1 and C2) passed and failed
 on margins of 0.1 to 7 ps of slew and 0.1 points of drop. The slice needs

@@ -123,3 +123,62 @@ The second round's balance overshot: the slices were 6.5 ps early, one
 BUFx4 (28 ps) went in ahead of their feed, and they ended 22 ps after the
 top's registers at SS. The first guess of a delay buffer's step is now
 25 ps, so such a gap is left alone; this change postdates the run.
+
+4 Sign-off and own checks
+=========================
+
+``signoff run signoff/saltarello_trg.toml --record -j 10`` (00:07 to 00:44
+UTC, beside other runs) ended::
+
+    SIGNOFF OPEN saltarello_trg (not signed off): 26 passed; open: slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss is an open item in ``signoff/pending``:
+
+* **slack**: setup -54.9 ps at SS in func (39 endpoints), scan-out output
+  setup -8.4 ps at SS (6 of 116), hold -6.0 ps at FF in both modes (33
+  endpoints, ``u_slice0/evt_class[20]`` to ``u_cross.event_class[20]``).
+* **electrical**: 6 data pins over 160 ps at SS, worst 173.8 ps at
+  ``place6026/A``, on nets that the second round routed again. No clock pin
+  is over.
+* **clocks**: port skew on ``clk_smp`` 63.9 ps at SS and 51.3 ps at TT
+  against 47.1 ps (274 and 59 of 585 port registers), and clock pin slew
+  87.6 ps at TT against 60 ps at ``u_cross.class_code[3][23]/CLK``.
+
+Passed: lock, placement, size, grid, design, structure, parasitics,
+corners, equiv, bench, crossings, constrained, exceptions, sdc, rtl, macros,
+routing, gatesim, coverage, power, lvs, ir, mutants (28 of 30, with the
+held-read test; the two survivors are those described in run F1), drc,
+levels and goals.
+
+.. table:: Own checks of run T6 (logs under ``build/own``)
+
+   ======================== ======== ==============================================
+   Check                    Verdict  Figure
+   ======================== ======== ==============================================
+   Scan shift, top          PASS     20 chains, 822 edges shifted
+   Clock slew, top          FAIL     SS: 3 pins over 80 ps, worst 92.0 ps; TT
+                                     and FF: 2, 87.6 and 86.8 ps; both modes
+   Flat timing              FAIL     setup -54.9 ps SS func; hold -16.4 ps FF
+                                     func; SS, TT and FF shift and TT func pass
+                                     (hold +0.2 ps at FF shift)
+   Targets                  PASS     top hold buffers 6,261, 456.7 um2, 15.4% of
+                                     the top's cell area (8% after the ECO)
+   ======================== ======== ==============================================
+
+Flat hold at FF is 10 ps worse than the top alone on the same endpoint
+(``u_cross.event_class[20]``, -16.4 against -6.0 ps), since the slice's
+clock-to-output in its flat netlist and SPEF is faster than in its view.
+
+5 What the run leaves
+=====================
+
+* The clock repeaters belong in the tree stage. ``clock_tree_synthesis``
+  with a buffer distance would place them and count them in its balance,
+  where the repair stage now leaves the ungated branches behind them late.
+* The second round routes again every net of a resized cell, threshold
+  swaps included, whose pins do not move. Those nets need no new route,
+  and the new routes brought the six data-slew misses.
+* Hold at the slice boundary needs the flat figures' 10 ps in the margin,
+  or hold repair on the flat netlist.
+* The ECO stage of the production stepping has not been started.

@@ -37,7 +37,7 @@ measured it. The runs are described in `runs/runs.rst`.
 | Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.6 ps (extracted) | S4 |
 | Top setup at SS | WNS >= 0 | -54.9 ps (extracted, 39 endpoints); scan-out output -8.4 ps | T6 |
 | Top hold | WNS >= 0 | -6.0 ps at FF (33 endpoints) | T6 |
-| Flat timing across the hierarchy | WNS >= 0 | setup -65.6 ps, hold -32.4 ps, all on the top's own paths | T5, own check |
+| Flat timing across the hierarchy | WNS >= 0 | setup -54.9 ps at SS, hold -16.4 ps at FF (slice to top) | T6, own check |
 | Data slew, slice | at most 160 ps | no pin over | S4 |
 | Clock slew at every clock pin | at most 80 ps | slice 88.9 ps at the macro clock buffers at SS; top 92.0 ps, 3 pins over at SS | S4, T6, own check |
 | Data slew, top | at most 160 ps | 173.8 ps, 6 pins over at SS | T6 |
@@ -49,7 +49,7 @@ measured it. The runs are described in `runs/runs.rst`.
 | Slice cells | 24,000 planned | 28,064 synthesized, 31,869 placed | S4 |
 | Top cells of its own | 13,000 planned | 15,952 synthesized, 24,909 routed | T1, T6 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (S4) | F1, S4 |
-| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20; the top's T5 draw 28/30 with the held-read test | F1, T5 |
+| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20; the top's T6 draw 28/30 and 20/20 | F1, T6 |
 | Hold buffers after the ECO | under 8% of cell area | slice 3.30%, top 15.4%, before any ECO | S4, T6, own check |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
@@ -97,7 +97,8 @@ itself, so that its balance counts them.
 `make signoff` has run twice from a clean checkout and has not reached its
 end (`runs/c1_clean_rebuild.rst`). Run C1 stopped in the top's tree stage
 (RSZ-3006, now mended) after 2 hours, and run C2 was stopped in the top's
-detailed route when this work landed; its wall time is not recorded. Each
+detailed route after 2 hours 11 minutes, since it could not end before
+this work landed; no wall time to the end is recorded. Each
 rebuild of the slice is a new layout, because synthesis orders the netlist
 differently on every run, and the two rebuilt slices failed sign-off on
 data slew (160.1 and 167.2 ps) and once on drop (0.585%). The known
