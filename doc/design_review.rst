@@ -114,7 +114,8 @@ covers it.
        and 10.3).
      - First full pass sign-off (shift-mode hold at FF, each level)
      - slice passed in S3 and S4 (shift-mode hold at FF +11.6 ps in S4), top
-       failed in T5 (shift-mode hold at FF -32.4 ps, 77 endpoints)
+       failed in T5 (shift-mode hold at FF -32.4 ps, 77 endpoints) and T6
+       (-6.0 ps, 33 endpoints)
    * - DR-7
      - At an estimated 12.5 mW a slice, about 1.1 W/mm2 over the die, point
        feeds on a 50 um pitch drop about 2.5% at the top, over a 2.0% share,
@@ -125,7 +126,7 @@ covers it.
        column and row of at most 50 um (Specification, section 9.2).
      - First full pass sign-off (ir check, each level)
      - slice passed in S4 (0.40% VDD, 0.41% VSS against 0.5%, after 0.763% and
-       0.777% in S3), top passed in T5 (1.42% VDD, 1.06% VSS against 2.5%)
+       0.777% in S3), top passed in T5 (1.42% VDD, 1.06% VSS against 2.5%) and T6 (1.42%)
    * - DR-8
      - The slice's 3% ECO allowance is about 720 cells. The added 5 ps of hold
        uncertainty reopens about a third of the repaired hold endpoints, flat
@@ -142,7 +143,10 @@ covers it.
      - slice counted in S3 (342 data nets over 120 ps, no hold endpoint under
        +5 ps at FF, against 948 cells) and S4 (47 nets, no hold endpoint,
        against 956 cells), top counted in T5 (133 nets, 188 hold endpoints
-       against 718 cells); flat timing failed in T5 on the top's own paths
+       against 718 cells) and T6 (134 nets, 96 hold endpoints against 747
+       cells); flat timing failed in T5 on the top's own paths and in T6 at
+       the slice boundary (hold -16.4 ps at FF, with the top's hold margin at
+       10 ps, not 15)
    * - DR-9
      - A crossing found at lane 0 lies after lane 15 of the previous cycle,
        but lane and eighth alone place it 16 samples late.
@@ -301,7 +305,7 @@ covers it.
      - First full pass sign-off (clocks and sdc checks)
      - slice measured in S4 (264, 196 and 158 ps at SS, TT and FF), top
        failed in T5 (port skew 53.9 ps against 47.1 ps at SS on 3 of 585
-       port registers)
+       port registers) and T6 (63.9 ps on 274)
    * - R2-4
      - Run length had no defined end points. Measured from close to close, a
        2.2-sample edge after a one-bit run reads 3.2 samples and is checked

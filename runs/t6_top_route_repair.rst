@@ -179,6 +179,8 @@ clock-to-output in its flat netlist and SPEF is faster than in its view.
 * The second round routes again every net of a resized cell, threshold
   swaps included, whose pins do not move. Those nets need no new route,
   and the new routes brought the six data-slew misses.
-* Hold at the slice boundary needs the flat figures' 10 ps in the margin,
-  or hold repair on the flat netlist.
+* The top repairs hold with a 10 ps margin (``flow/top_config.tcl``), below
+  the 15 ps that the specification sets in section 10.4 to cover the flat
+  timing difference. Hold at the slice boundary needs that margin, or hold
+  repair on the flat netlist.
 * The ECO stage of the production stepping has not been started.
