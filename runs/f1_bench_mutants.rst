@@ -52,10 +52,44 @@ count as a read on an idle port. The ``reset_sync.sv`` mutant fails it
 (``BENCH FAIL held read: STAMP 12, 0 edges after register edge 4, not 5 to
 5``), and the top's mutants check on the T5 draw then caught 28 of 30.
 
-The other two remain. For ``trg_sequence.sv:146`` a SAT proof in Yosys (in a
-scratch folder, not kept in the repository) showed that, with a channel's
-valid slots in time order as the interface requires, removing every
-``ended`` term leaves the earliest fire unchanged, and the same proof fails
-without the ordering premise. For the clock-gate mutant, a monitor in a
-scratch copy of the bench counted no read-data capture with the slice's
-acknowledge low in any of the 12 runs.
+The other two remain, and no bench can catch them. Each changes only signals
+inside the top, and under the interface's rules no port shows the change. The
+mutants check simulates the flattened design, whose nets carry no names, so a
+bench that refers to an internal signal does not build there. The design's own
+bench may not reach inside the design in any case.
+
+* The drawn ``trg_sequence.sv:146`` cell is the OR that ends the pending A of
+  slot 0 at the B violations of slots 0 to 2, and it feeds only the fire of B
+  slot 4. A SAT proof in Yosys (in a scratch folder, not kept in the
+  repository) showed that, with a channel's valid slots in time order as the
+  interface requires, removing every ``ended`` term leaves the earliest fire
+  unchanged. The same proof fails without the ordering premise.
+* With the clock-gate mutant, slice 2's read-data register takes the register
+  block's read data in every cycle, and that data is 0 whenever the block's
+  acknowledge is low. The Saltarello-TRG Specification, section 4.6, has the
+  register hold the last captured value after ``cfg_ack`` falls. The bridge
+  takes a slice's read data only in the first cycle of its registered
+  acknowledge, while the slice still holds ``cfg_ack`` high, and both versions
+  then hold the same value. A monitor in a scratch copy of the bench counted
+  no read-data capture with the slice's acknowledge low in any of the 12 runs.
+
+Two internal checks that follow from the specification were then run as a
+probe bench that wraps the design's bench, in a scratch folder. The first
+requires that a slice's ``cfg_rdata`` change only in a cycle in which its
+``cfg_ack`` is high, reset cycles aside (Specification, section 4.6). The
+second requires that a B violation of the A-then-B mode fire only when an A
+violation comes after every earlier B violation of its cycle, since every B
+ends the pending A condition (Specification, section 5.1). Both hold in all 12
+runs on the RTL. A scratch copy of the RTL with every slice's read-data gate
+open fails the first in every run. A copy with every ``ended`` term removed
+fails the second in the trigger run and in both random runs, first at B slot
+1. The drawn cell needs an A in slot 0 and a B in slot 4 within its window,
+with a B of slots 0 to 2 between them and none in slot 3, and no cycle of the
+12 runs has that pattern. Given as an ``[[extra_bench]]``, the probe bench
+stopped the mutants check with ``the bench does not build: ... Can't find
+definition of 'u_slice0'``, so it is not part of the sign-off configuration.
+
+``signoff run signoff/saltarello_trg.toml --only mutants`` on this revision
+caught 28 of 30 mutants over all modules and 20 of 20 in control logic, on the
+same draw as before. The survivors are mutants 0 and 13, the two above. The
+bar is 26 of 30.
