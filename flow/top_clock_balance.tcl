@@ -261,59 +261,59 @@ proc balance_top_flops {} {
     }
     return $flops
 }
-set top_flops [balance_top_flops]
 set slice_mean [expr {[balance_mean $slice_pins] + $balance_insertion}]
-set before [balance_mean $top_flops]
+set before [balance_mean [balance_top_flops]]
 
-# The root delay buffers sit between the port buffer's net and the tree's
-# root buffer; the last of them drives the root.
-proc balance_root_last {} {
-    foreach iterm [[dict get $::balance_ports clk_smp] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match delaybuf_top_root* [$inst getName]]} {
-            set buffer $inst
-            while {1} {
-                set next ""
-                foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-                    if {[$load isInputSignal] && [string match delaybuf_top_root* [[$load getInst] getName]]} {
-                        set next [$load getInst]
-                    }
-                }
-                if {$next eq ""} {
-                    return $buffer
-                }
-                set buffer $next
+# Each root delay chain hangs on the port buffer's net, one for the main tree
+# and one for the ingress tree. Its buffers come out, the one at the root
+# first, while the delay taken out stays within its registers' lead over the
+# slices. None is added here: a lead that is left is printed and left to hold
+# repair.
+proc balance_chain {head} {
+    set chain [list $head]
+    while {1} {
+        set next ""
+        foreach load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal] && [string match delaybuf_top_root* [[$load getInst] getName]]} {
+                set next [$load getInst]
             }
         }
+        if {$next eq ""} {
+            return $chain
+        }
+        lappend chain $next
     }
-    return ""
 }
-# Root delay buffers come out, the one at the root first, while the delay
-# taken out stays within the top's lead over the slices. None is added here:
-# the top registers' lead, if any, is printed and left to hold repair.
-set lead [expr {$before - $slice_mean}]
-set root_chain {}
-set buffer [balance_root_last]
-while {$buffer ne ""} {
-    lappend root_chain $buffer
-    set driver [balance_driver [[$buffer findITerm A] getNet]]
-    if {$driver eq "" || ![string match delaybuf_top_root* [$driver getName]]} {
-        break
-    }
-    set buffer $driver
-}
+
 set root_out {}
-set taken 0.0
-foreach buffer $root_chain {
-    if {$lead - $taken <= $balance_tolerance} {
-        break
+foreach iterm [$smp_net getITerms] {
+    set head [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match delaybuf_top_root* [$head getName]]} {
+        continue
     }
-    set delay [expr {[balance_arrival [$buffer findITerm Y]] - [balance_arrival [$buffer findITerm A]]}]
-    if {$taken + $delay > $lead + $balance_tolerance} {
-        break
+    set chain [balance_chain $head]
+    lassign [balance_sinks [[[lindex $chain end] findITerm Y] getNet]] flops gates
+    foreach gate $gates {
+        lappend flops {*}[lindex [balance_sinks [[$gate findITerm GCLK] getNet]] 0]
     }
-    lappend root_out $buffer
-    set taken [expr {$taken + $delay}]
+    set mean [balance_mean $flops]
+    set lead [expr {$mean - $slice_mean}]
+    set taken 0.0
+    set count 0
+    foreach buffer [lreverse $chain] {
+        if {$lead - $taken <= $balance_tolerance} {
+            break
+        }
+        set delay [expr {[balance_arrival [$buffer findITerm Y]] - [balance_arrival [$buffer findITerm A]]}]
+        if {$taken + $delay > $lead + $balance_tolerance} {
+            break
+        }
+        lappend root_out $buffer
+        set taken [expr {$taken + $delay}]
+        incr count
+    }
+    puts "balance: [llength $flops] registers below [$head getName] at [format %.1f $mean] ps,\
+        $count of [llength $chain] root delay buffers out ([format %.1f $taken] ps)"
 }
 set removed [llength $root_out]
 
@@ -357,5 +357,4 @@ proc balance_apply {} {
 }
 
 puts "balance: slices at [format %.1f $slice_mean] ps (insertion $balance_insertion ps),\
-    top registers at [format %.1f $before] ps, $removed root delay buffers out\
-    ([format %.1f $taken] ps), predicted [format %.1f [expr {$before - $taken}]] ps"
+    top registers at [format %.1f $before] ps, $removed root delay buffers out"

@@ -79,6 +79,45 @@ if {[llength $clock_buffers_found]} {
 }
 
 # ----------------------------------------------------------------------------
+# Ingress registers on a tree of their own
+# ----------------------------------------------------------------------------
+
+# The ingress registers stand in the strip under the slices. On one tree with
+# the rest, the tree builder ran eight clock nets north and south across the
+# slices, where no repeater can stand, and one of them broke the clock slew
+# limit after routing. They hang on a buffer beside the clock port instead,
+# whose net gets a tree of its own in the strip.
+set slices_south [expr {1 << 30}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+        set slices_south [expr {min($slices_south, [[$inst getBBox] yMin])}]
+    }
+}
+set smp_port_net [[$block findBTerm clk_smp] getNet]
+set south_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_south_clk_smp]
+set south_net [odb::dbNet_create $block clknet_south_clk_smp]
+$south_net setSigType CLOCK
+[$south_buffer findITerm Y] connect $south_net
+set south_flops 0
+foreach iterm [$smp_port_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $south_buffer && [$iterm isInputSignal] && [[$inst getBBox] yMax] <= $slices_south} {
+        $iterm disconnect
+        $iterm connect $south_net
+        incr south_flops
+    }
+}
+set port_box [[$block findBTerm clk_smp] getBBox]
+$south_buffer setLocation [expr {[$port_box xMin] + [ord::microns_to_dbu 4.0]}] [expr {$slices_south / 2}]
+$south_buffer setPlacementStatus PLACED
+puts "clock: $south_flops ingress registers on [$south_net getName]"
+
+# On the sample clock's net, the buffer would be a sink of the main tree and
+# take its leaf latency. It stays off that net while the trees are built,
+# under a clock of its own.
+create_clock -name clk_smp_south -period 941 [get_pins clkbuf_south_clk_smp/Y]
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -97,6 +136,8 @@ clock_tree_synthesis \
     -obstruction_aware \
     -no_insertion_delay \
     -repair_clock_nets
+delete_clock [get_clocks clk_smp_south]
+[$south_buffer findITerm A] connect $smp_port_net
 
 # ----------------------------------------------------------------------------
 # Record macros onto the register tree
@@ -271,6 +312,83 @@ proc net_driver {net} {
 }
 
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# North trunk
+# ----------------------------------------------------------------------------
+
+# The sample clock enters at the south edge, and all but the ingress tree
+# lies north of the slices. A buffer at each end of the centre channel and
+# one on the rows at its middle carry it across, each wire with a single
+# load, and the northern one takes the main tree and the gates.
+set smp_port_net [dict get $port_nets clk_smp]
+lassign [pin_center [$block findBTerm clk_smp]] port_x port_y
+set slices_north 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+        set slices_north [expr {max($slices_north, [[$inst getBBox] yMax])}]
+    }
+}
+set north_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_north_clk_smp]
+set north_net [odb::dbNet_create $block clknet_north_clk_smp]
+$north_net setSigType CLOCK
+foreach iterm [$smp_port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $south_buffer} {
+        $iterm disconnect
+        $iterm connect $north_net
+    }
+}
+[$north_buffer findITerm Y] connect $north_net
+$north_buffer setLocation [ord::microns_to_dbu $port_x] [expr {$slices_north + [ord::microns_to_dbu 1.0]}]
+$north_buffer setPlacementStatus PLACED
+
+set trunk_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_trunk_clk_smp]
+set trunk_net [odb::dbNet_create $block clknet_trunk_clk_smp]
+$trunk_net setSigType CLOCK
+[$trunk_buffer findITerm A] connect $smp_port_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+$trunk_buffer setLocation [ord::microns_to_dbu $port_x] [expr {$slices_south - [ord::microns_to_dbu 1.5]}]
+$trunk_buffer setPlacementStatus PLACED
+
+# The channel's rows lie between two slices, under a placement blockage but
+# for a slot in the second row that the floorplan left for the repeater
+set port_dbu [ord::microns_to_dbu $port_x]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $port_dbu && [$box xMax] > $port_dbu
+        && [$box yMin] > $slices_south && [$box yMax] < $slices_north} {
+        lappend channel_rows [list [$box yMin] $row]
+    }
+}
+if {[llength $channel_rows] < 2} {
+    error "clock: no rows in the centre channel for the trunk repeater"
+}
+set row [lindex [lsort -integer -index 0 $channel_rows] 1 1]
+set channel_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_channel_clk_smp]
+set channel_net [odb::dbNet_create $block clknet_channel_clk_smp]
+$channel_net setSigType CLOCK
+[$channel_buffer findITerm A] connect $trunk_net
+[$channel_buffer findITerm Y] connect $channel_net
+[$north_buffer findITerm A] connect $channel_net
+set row_box [$row getBBox]
+set width [[$channel_buffer getMaster] getWidth]
+set x ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMax] <= $port_dbu && [$box xMax] >= $port_dbu - $width} {
+        set x [$box xMax]
+    }
+}
+if {$x eq ""} {
+    error "clock: no slot for the trunk repeater in the centre channel"
+}
+$channel_buffer setOrient [$row getOrient]
+$channel_buffer setLocation $x [$row_box yMin]
+$channel_buffer setPlacementStatus FIRM
+dict set port_nets clk_smp $north_net
+estimate_parasitics -placement
+
 dict for {port net} $port_nets {
     lassign [tree_sinks $net] free_flops gates
     set target [mean_arrival $free_flops]
@@ -318,6 +436,9 @@ dict for {port net} $port_nets {
     }
 }
 estimate_parasitics -placement
+
+
+dict set port_nets clk_smp $smp_port_net
 
 # ----------------------------------------------------------------------------
 # Slice clock feed
@@ -368,34 +489,49 @@ estimate_parasitics -placement
 # Slice balance
 # ----------------------------------------------------------------------------
 
-# The top's whole tree is delayed at its root so that its registers are
-# clocked at the mean of the slices' pin arrivals plus the slices' insertion.
+# Each subtree on the sample clock's port buffer, the main tree and the
+# ingress tree, is delayed at its root so that its registers are clocked at
+# the mean of the slices' pin arrivals plus the slices' insertion.
 set insertion [slice_insertion $block_views/trg_slice_ss.lib]
 set pin_sum 0.0
 foreach pin $slice_clocks {
     set pin_sum [expr {$pin_sum + [get_property [get_pins [$pin getName]] arrival_max_rise]}]
 }
 set slice_mean [expr {$pin_sum / [llength $slice_clocks] + $insertion}]
-set top_flops [lindex [tree_sinks $smp_net] 0]
-foreach gate [lindex [tree_sinks $smp_net] 1] {
-    lappend top_flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
-}
-set top_mean [mean_arrival $top_flops]
-puts "clock: slices at [format %.1f $slice_mean] ps (insertion $insertion ps), top registers at [format %.1f $top_mean] ps"
-set top_loads {}
+set top_flops {}
+set subtrees {}
 foreach iterm [$smp_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $feed_root} {
-        lappend top_loads [$iterm getName]
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $feed_root} {
+        continue
     }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} {
+        error "clock: [$iterm getName] hangs on the sample clock's port buffer"
+    }
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    lassign [tree_sinks [$output getNet]] flops gates
+    foreach gate $gates {
+        lappend flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+    }
+    lappend top_flops {*}$flops
+    lappend subtrees [$iterm getName] $flops
 }
-# The delay buffers go beside the tree's root, since a long wire from the
-# port to the root behind a BUFx4 broke the clock slew limit
-lassign [pin_center [$block findITerm [lindex $top_loads 0]]] root_x root_y
-if {$slice_mean > $top_mean + 8.0} {
-    set result [insert_delay $smp_net $top_loads $top_flops $slice_mean delaybuf_top_root $root_x $root_y]
-    puts "clock: top registers [lindex $result 0] delay buffers, now at [format %.1f [lindex $result 1]] ps"
-} elseif {$top_mean > $slice_mean + 8.0} {
-    puts "clock: the slices arrive [format %.1f [expr {$top_mean - $slice_mean}]] ps ahead of the top's registers"
+puts "clock: slices at [format %.1f $slice_mean] ps (insertion $insertion ps),\
+    top registers at [format %.1f [mean_arrival $top_flops]] ps"
+
+# The delay buffers go beside each root, since a long wire from the port to
+# the root behind a BUFx4 broke the clock slew limit
+foreach {load flops} $subtrees {
+    set mean [mean_arrival $flops]
+    lassign [pin_center [$block findITerm $load]] root_x root_y
+    if {$slice_mean > $mean + 8.0} {
+        set result [insert_delay $smp_net [list $load] $flops $slice_mean delaybuf_top_root $root_x $root_y]
+        puts "clock: [llength $flops] registers below $load at [format %.1f $mean] ps,\
+            [lindex $result 0] delay buffers, now at [format %.1f [lindex $result 1]] ps"
+    } elseif {$mean > $slice_mean + 8.0} {
+        puts "clock: the slices arrive [format %.1f [expr {$mean - $slice_mean}]] ps ahead of the registers below $load"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -142,6 +142,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # The slices leave the top only M7 above them, which runs north and south,
 # so a cell in a channel pulls its east and west wires round a slice. The
 # channel rows are removed with their taps, and the channels carry routes only.
+# Four rows at the middle of the centre channel stay, under a placement
+# blockage, for the repeater that carries the sample clock from its port to
+# the north strip: across the whole channel, one buffer's wire broke the
+# clock slew limit.
 set channel_boxes {}
 for {set channel 0} {$channel < 3} {incr channel} {
     set x0 [expr {$slice_x0 + $channel * $slice_pitch + $slice_width}]
@@ -149,11 +153,23 @@ for {set channel 0} {$channel < 3} {incr channel} {
     lappend channel_boxes [lmap value [list $x0 $slice_y0 $x1 $slices_north] {expr {round($value * $dbu)}}]
 }
 
+set trunk_rows 4
+set trunk_y0 [expr {$core_margin + round(($slice_y0 + $slice_height / 2 - $core_margin) / $row_height - $trunk_rows / 2) * $row_height}]
+set trunk_box [lreplace [lindex $channel_boxes 1] 1 1 [expr {round($trunk_y0 * $dbu)}]]
+set trunk_box [lreplace $trunk_box 3 3 [expr {round(($trunk_y0 + $trunk_rows * $row_height) * $dbu)}]]
+
+proc inside {box area} {
+    lassign $area x0 y0 x1 y1
+    return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+
 proc in_channel {box} {
-    global channel_boxes
+    global channel_boxes trunk_box
+    if {[inside $box $trunk_box]} {
+        return 0
+    }
     foreach channel $channel_boxes {
-        lassign $channel x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        if {[inside $box $channel]} {
             return 1
         }
     }
@@ -175,6 +191,35 @@ foreach row [$block getRows] {
     }
 }
 puts "floorplan: $removed_rows channel rows and $removed_taps taps removed"
+# The blockage leaves out the rows' end caps, since a cell under a blockage
+# fails the placement check, and a slot of exactly the repeater's width in
+# the second row, at the channel's centre under the clock port
+set db [ord::get_db]
+set trunk_rows_found {}
+foreach row [$block getRows] {
+    if {[inside [$row getBBox] $trunk_box]} {
+        lappend trunk_rows_found [list [[$row getBBox] yMin] $row]
+    }
+}
+set trunk_rows_found [lsort -integer -index 0 $trunk_rows_found]
+set cap_width  [[$db findMaster $tap_cell] getWidth]
+set slot_width [[$db findMaster $clock_root_buffer] getWidth]
+set centre_dbu [expr {round(($slice_x0 + 2 * $slice_pitch - ($slice_pitch - $slice_width) / 2) * $dbu)}]
+foreach entry $trunk_rows_found {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set x0 [expr {[$box xMin] + $cap_width}]
+    set x1 [expr {[$box xMax] - $cap_width}]
+    if {$row eq [lindex $trunk_rows_found 1 1]} {
+        set site_width [[$row getSite] getWidth]
+        set slot_x0 [expr {[$box xMin] + (($centre_dbu - $slot_width / 2 - [$box xMin]) / $site_width) * $site_width}]
+        odb::dbBlockage_create $block $x0 [$box yMin] $slot_x0 [$box yMax]
+        odb::dbBlockage_create $block [expr {$slot_x0 + $slot_width}] [$box yMin] $x1 [$box yMax]
+    } else {
+        odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+    }
+}
+puts [format "floorplan: %d rows kept for the clock trunk at %.3f um" $trunk_rows $trunk_y0]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -435,7 +435,7 @@ if {$repair_round <= 2} {
             }
         }
     }
-    set top_root ""
+    set top_roots {}
     set feed_pin ""
     foreach iterm [$smp_net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -444,30 +444,37 @@ if {$repair_round <= 2} {
         if {[reaches_slice $iterm]} {
             set feed_pin $iterm
         } else {
-            set top_root $iterm
+            lappend top_roots $iterm
         }
     }
-    if {$top_root eq "" || $feed_pin eq "" || ![llength $slice_pins]} {
+    if {![llength $top_roots] || $feed_pin eq "" || ![llength $slice_pins]} {
         error "balance: the sample clock's top tree, slice feed or slice pins were not found"
     }
 
-    # Top registers against the slices
+    # The top's trees, the main tree and the ingress tree, against the slices
     set slice_target [expr {[mean_arrival $slice_pins] + $slice_insertion}]
-    set top_net [[[$top_root getInst] findITerm Y] getNet]
-    set top_flops [lindex [tree_sinks $top_net] 0]
-    foreach gate [lindex [tree_sinks $top_net] 1] {
-        lappend top_flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+    set groups {}
+    set target $slice_target
+    foreach top_root $top_roots {
+        set top_net [[[$top_root getInst] findITerm Y] getNet]
+        set top_flops [lindex [tree_sinks $top_net] 0]
+        foreach gate [lindex [tree_sinks $top_net] 1] {
+            lappend top_flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+        }
+        lappend groups $top_root $top_flops
+        set target [expr {max($target, [mean_arrival $top_flops])}]
     }
-    set before [mean_arrival $top_flops]
-    if {$before < $slice_target} {
-        lassign [delay_ahead $top_root $top_flops $slice_target] added after
-        puts [format "balance: slices at %.1f ps (insertion %s), top registers %.1f ps, %d root delay buffers, now %.1f ps" \
-            $slice_target $slice_insertion $before $added $after]
-    } else {
-        # The top is late, so the slices' feed is delayed instead
-        lassign [delay_ahead $feed_pin $slice_pins [expr {$before - $slice_insertion}]] added after
-        puts [format "balance: top registers at %.1f ps, slices %.1f ps (insertion %s), %d feed delay buffers, now %.1f ps" \
-            $before $slice_target $slice_insertion $added [expr {$after + $slice_insertion}]]
+    # A late tree delays the slices' feed, and the other trees follow it
+    if {$target > $slice_target} {
+        lassign [delay_ahead $feed_pin $slice_pins [expr {$target - $slice_insertion}]] added after
+        puts [format "balance: top registers up to %.1f ps, slices %.1f ps (insertion %s), %d feed delay buffers, now %.1f ps" \
+            $target $slice_target $slice_insertion $added [expr {$after + $slice_insertion}]]
+    }
+    foreach {top_root top_flops} $groups {
+        set before [mean_arrival $top_flops]
+        lassign [delay_ahead $top_root $top_flops $target] added after
+        puts [format "balance: target %.1f ps, %d registers below %s at %.1f ps, %d root delay buffers, now %.1f ps" \
+            $target [llength $top_flops] [$top_root getName] $before $added $after]
     }
 
     # Gated groups against the ungated registers of their clock
