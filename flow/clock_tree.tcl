@@ -89,7 +89,8 @@ foreach clock_source [get_property [all_clocks] sources] {
 
 # Each macro gets a buffer of its own beside the leaf buffer nearest to it,
 # fed from that leaf's input, so its pins see the same number of buffers as
-# the flops do.
+# the flops do. It is the root buffer and not a copy of the leaf: a BUFx8
+# on the two clock pins of a macro gave 91 ps of slew at SS after routing.
 proc tree_leaves {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -126,7 +127,7 @@ foreach {iterm name} $macro_clocks {
                     set nearest $leaf
                 }
             }
-            set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_[$macro getName]]
+            set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_[$macro getName]]
             [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
             [$buffer findITerm Y] connect $net
             set box [$iterm getBBox]
