@@ -44,7 +44,9 @@ area without fill and taps.
    T9    top third round              sign-off, OPEN            -8.1      n/a       +14.3    0        0     3,023
    C4    make signoff, clean clone    sign-off, slice PASS      +34.4     0         +11.9    0        0     4,082
    C4t   top of C4, two rounds        sign-off, OPEN            -41.8     n/a       -5.8     0        0     2,977
-   T10   top clock trunk, ingress     global route              -93.6     -3,969    -37.5    0        n/a   2,849
+   C5    make signoff, one invocation sign-off, slice PASS      +34.4     0         +11.9    0        0     4,082
+   C5t   top of C5, three rounds      sign-off, FAIL            -4.9      n/a       +14.6    0        0     3,008
+   T10   top clock trunk, ingress     detailed route            -93.6     -3,969    -37.5    0        0     2,849
    T11   slice macro clock buffers    global route              +6.5      0         +15.0    0        n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
@@ -66,8 +68,10 @@ command's slack, clocks and electrical checks alone on a copy of the top's
 configuration. C4's are its slice's sign-off and C4t's its top's, both
 run inside its ``make signoff``. T9's are the sign-off command's, on C3's top after the
 third repair round (T9a was stopped in its route).
-T10's and T11's are their global route stages' final reports, from C4's
-netlist and slice views (T10) and C4's placed slice (T11). T8, T8b and T8c give the first report of the top's global
+C5's and C5t's are the sign-off command's, run inside its ``make
+signoff``. T10's and T11's are their global route stages' final reports,
+from C4's netlist and slice views (T10) and C4's placed slice (T11); T10's
+DRC count is its detailed route's. T8, T8b and T8c give the first report of the top's global
 route stage, before its repair, on T5's placement; T8 was stopped there.
 
 2 Records
@@ -86,6 +90,7 @@ route stage, before its repair, on T5's placement; T8 was stopped there.
 * T7, T8, T8b and T8c: t7_t8_top_margin_and_tree.rst
 * T9a and T9: t9_top_third_round.rst
 * C4 and C4t: c4_clean_signoff.rst
+* C5 and C5t: c5_clean_signoff.rst
 * T10: t10_top_clock_trunk.rst
 * T11: t11_slice_macro_clock.rst
 * F1: f1_bench_mutants.rst

@@ -91,10 +91,35 @@ channel, gave 96.6 ps at the north buffer's input on the same estimate, and
 after global route setup -82.4 ps (TNS -1,976 ps) and hold -14.5 ps. That
 wire alone would break the slew limit, so the repeater stays.
 
-3 Not done
+3 After detailed routing
+========================
+
+T10's global route was then detail-routed on 3 threads (4,510 s, 0 router
+violations) and extracted by a scratch script with the flow's extraction
+rules, the same steps that open the first repair round. C4's figures are
+that round's input report.
+
+.. table:: Top after detailed routing, extracted, before the repair rounds
+
+   ========================================== ================= =================
+   Figure                                     C4                T10
+   ========================================== ================= =================
+   Setup at SS                                -29.6 ps          -45.0 ps
+   TNS                                        -226 ps           -609 ps
+   Hold at FF                                 -44.7 ps          -14.1 ps
+   Trunk pins (channel, north buffer)         n/a               27.3, 24.2 ps
+   ========================================== ================= =================
+
+T10's worst setup path is ``u_cross.u_boolean.fire[13]``, and 34 clock pins
+read over 80 ps before the repair rounds (worst 219.6 ps at
+``delaybuf_gate7321/A``, a gate's delay buffer in the north strip). The
+trunk stays well inside the limit once routed. Setup starts 15 ps worse than
+C4's, which the repair rounds have to take back.
+
+4 Not done
 ==========
 
-T10 stopped at global route. Detailed routing, the three repair rounds and
-sign-off of this tree have not run, so its effect on port skew, on the last
-setup path of run T9 and on the routed clock slews is not known. The next
+T10 stopped after detailed routing. The three repair rounds and sign-off of
+this tree have not run, so its effect on port skew, on the last setup path
+and on the routed clock slews after repair is not known. The next
 ``make signoff`` from a clean checkout takes it through.

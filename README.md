@@ -14,20 +14,24 @@ top level `saltarello_trg`.
 
 ![The routed channel slice (run C3, rebuilt from a clean checkout)](runs/pictures/trg_slice_routed.png)
 
-![The routed top level after its third repair round (run T9)](runs/pictures/saltarello_trg_t9_routed.png)
+![The routed top level from one uninterrupted make signoff (run C5)](runs/pictures/saltarello_trg_c5_routed.png)
 
-The design is **not signed off**. The slice is signed off (`SIGNOFF PASS
-trg_slice`, 28 passed) inside `make signoff` from a clean checkout (run C4),
-which rebuilt the same slice as C3 to the last figure (setup +34.4 ps at SS,
-hold +11.9 ps at FF, drop 0.411%). The top's best layout, C3's top after a
-third repair round on its routed wires (run T9), has a complete sign-off
-with 26 checks passing and two open: setup -8.1 ps at SS on 1 endpoint, and
-port skew 59.1 ps at SS against 47.1 ps (36 of 585 port registers)
-(`runs/t9_top_third_round.rst`). `make signoff` from a clean checkout took
-both levels to GDS, the sign-off command and the own checks in run C4, but
-only after two make-file faults were mended between its invocations, and
-without the third repair round, which came later (`runs/c4_clean_signoff.rst`).
-`signoff/pending` lists every open item with its figure.
+The design is **not signed off**. One uninterrupted `make signoff` from a
+clean checkout of commit 61ca37a (run C5, `runs/c5_clean_signoff.rst`)
+took both levels to GDS, ran the sign-off command at each level and the
+project's own checks in 15,488 s at NUM_THREADS=8. The slice is signed off
+(`SIGNOFF PASS trg_slice`, 28 passed), with the same figures as in runs C3
+and C4 (setup +34.4 ps at SS, hold +11.9 ps at FF, drop 0.411%). The top,
+with its three repair rounds, ends `SIGNOFF FAIL` with 26 checks passing:
+setup -4.9 ps at SS on 1 endpoint, port skew 56.8 ps at SS and 50.2 ps at
+TT against 47.05 ps (32 of 585 port registers), and one data pin at
+161.4 ps against 160 ps, which the pending list did not yet hold. The
+commits after 61ca37a give the top's ingress registers a clock tree of
+their own and carry the sample clock across the slices on a repeater in the
+centre channel (run T10), and drive the slice's macro clock pins from a
+stronger buffer (run T11). Both were judged at global route (T10 also after
+detailed routing) and are not yet in a `make signoff`. `signoff/pending`
+lists every open item with its figure.
 
 ## Targets and results
 
@@ -40,22 +44,22 @@ measured it. The runs are described in `runs/runs.rst`.
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
 | Slice setup at SS, 0.941 ns | WNS >= 0 | +34.4 ps (extracted); S4 +32.9 ps | C3, S4 |
 | Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (extracted); S4 +11.6 ps | C3, S4 |
-| Top setup at SS | WNS >= 0 | -8.1 ps (extracted, 1 endpoint); C3's top -30.4 ps before the third repair round | T9, C3 |
-| Top hold | WNS >= 0 | +14.3 ps, met at every corner; C3's top -10.7 ps at FF | T9, C3 |
-| Flat timing across the hierarchy | WNS >= 0 | setup -8.1 ps at SS, hold +4.0 ps at FF | T9, own check |
+| Top setup at SS | WNS >= 0 | -4.9 ps (extracted, 1 endpoint); T9 -8.1 ps | C5, T9 |
+| Top hold | WNS >= 0 | +14.6 ps at FF, met at every corner; T9 +14.3 ps | C5, T9 |
+| Flat timing across the hierarchy | WNS >= 0 | setup -4.9 ps at SS, hold +3.0 ps at FF | C5, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
-| Clock slew at every clock pin | at most 80 ps | slice 91.0 ps at the macro clock buffers at SS (S4 88.9 ps); top 93.5 ps, 1 pin over at SS | C3, S4, T9, own check |
-| Data slew, top | at most 160 ps | met, no pin over; C3's top 184.3 ps, 25 pins | T9, C3 |
+| Clock slew at every clock pin | at most 80 ps | slice 91.0 ps at the macro clock buffers at SS; top 94.8 ps, 1 pin over at every corner | C5, own check |
+| Data slew, top | at most 160 ps | 161.4 ps, 1 pin over at SS; T9 no pin over | C5, T9 |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.403%, VSS 0.411% (C3); VSS 0.585% in the rebuild C2 | C3, C2 |
-| Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | T9 |
+| Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | C5, T9 |
 | Slice cells | 24,000 planned | 28,064 synthesized, 31,974 placed | C3 |
-| Top cells of its own | 13,000 planned | 15,952 synthesized, 25,697 routed | T1, T9 |
+| Top cells of its own | 13,000 planned | 15,952 synthesized, 25,498 routed | T1, C5 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
-| Mutants caught, all and control | 85% and 70% | top 27/30 and 20/20, slice 30/30 and 20/20; the top's T6 draw 28/30 and 20/20 | F1, T6 |
-| Hold buffers after the ECO | under 8% of cell area | slice 3.19%, top 16.8%, before any ECO | C3, T9, own check |
+| Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
+| Hold buffers after the ECO | under 8% of cell area | slice 3.19%, top 16.4%, before any ECO | C5, own check |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -68,7 +72,9 @@ round with the script of commit 9743b5b. Run C4 is `make signoff` in a
 clean clone of commit 7888ce6 (commits 28fc7e2 and 97ed34d picked onto it
 for its third invocation), and run T9 is C3's second-round top taken
 through the third repair round with the scripts of commit b6b705f, then
-its final stage, GDS and a full sign-off. No ECO has
+its final stage, GDS and a full sign-off. Run C5 is `make signoff` in a
+clean clone of commit 61ca37a, in one invocation. Runs T10 and T11 were made
+on the files of the commits that record them. No ECO has
 been run, and the production
 stepping's limits (10 ps hold uncertainty, 120 ps data slew) have not been
 applied. `flow/eco.tcl` is an untested outline of the ECO stage.
@@ -90,46 +96,47 @@ Coverage has been part of `make ci` since then. After freeze an RTL change
 needs a reason from a report, a review or a failing test.
 
 The top is routed with no router violation, streamed to GDS, and passes
-DRC, LVS (metal traced to pins), static drop, power, electrical,
-equivalence, gate-level simulation, coverage and mutants in run T9; its own
-scan-shift check passes on the final netlists (C3). The routed top is
-repaired in three rounds (`flow/top_route_repair.tcl`), each with an
-incremental route that runs in a session of its own
-(`flow/top_route_finish.tcl`): clock repeaters and balance; setup and hold
-on the extracted clock; then, on the second round's extracted wires, delay
-buffers ahead of leaves whose port registers are early, data-slew, setup
-and hold repair (run T9: setup -30.4 to -8.1 ps, hold -10.7 to +14.3 ps at
-FF, 25 data pins over the slew limit to none).
+DRC, LVS (metal traced to pins), static drop, power, equivalence,
+gate-level simulation, coverage and mutants in run C5; its own scan-shift
+check passes on the final netlists. The routed top is repaired in three
+rounds (`flow/top_route_repair.tcl`), each with an incremental route that
+runs in a session of its own (`flow/top_route_finish.tcl`): clock
+repeaters and balance; setup and hold on the extracted clock; then, on the
+second round's extracted wires, delay buffers ahead of leaves whose port
+registers are early, data-slew, setup and hold repair (C5: setup -4.9 ps,
+hold +14.6 ps at FF; run T9 on C3's top: setup -30.4 to -8.1 ps, hold
+-10.7 to +14.3 ps at FF).
 
-Open: the top's last setup path (-8.1 ps, a launch leaf below the clock
-repeaters of one tree branch, clocked 117 ps after its capture register),
-its port skew (59.1 ps at SS, 36 of 585 port registers, and 0.01 ps over at
-TT on one), one clock pin over 80 ps at every corner (93.5 ps at SS, at the
-end of a clock net that crosses the slices through a channel without rows,
-where no repeater can stand), its hold-buffer share (16.8% of its cell area
-against 8% after the ECO), the slice's own clock-slew check at SS (91.0 ps
-at the two macro clock buffers), and the ECO with the production stepping's
-limits. Repeaters ahead of the clock gates in the tree stage (run T8b)
-lengthened the top's global route by 16% and were not adopted
+Open in C5: the top's last setup path (-4.9 ps), its port skew (56.8 ps at
+SS and 50.2 ps at TT, 32 of 585 port registers, worst an ingress register
+clocked late), one data pin at 161.4 ps, one clock pin over 80 ps at every
+corner (94.8 ps at SS, at the end of a clock net from the north strip to
+the ingress strip across slice 1, where no repeater can stand), its
+hold-buffer share (16.4% of its cell area against 8% after the ECO), the
+slice's own clock-slew check at SS (91.0 ps at the two macro clock
+buffers), and the ECO with the production stepping's limits. The commits
+after C5 address three of these. Run T10 (`runs/t10_top_clock_trunk.rst`)
+gives the ingress registers a tree of their own in the south strip and
+carries the sample clock to the north strip through three buffers, one
+fixed on four rows kept at the middle of the centre channel; at global
+route no clock net crosses the slices (C4: 8) and hold at FF is -37.5 ps
+against C4's -105.7 ps, while setup is worse (-93.6 ps against -75.9 ps,
+most of it scan-enable paths to clock gates), and after detailed routing
+the trunk's pins read 27.3 and 24.2 ps. Run T11
+(`runs/t11_slice_macro_clock.rst`) drives each slice macro's clock pins
+from a BUFx12f, which lowers their estimated slew at the tree stage from
+70 to 52 ps. Neither has run through the repair rounds and sign-off.
+Repeaters ahead of the clock gates in the tree stage (run T8b) lengthened
+the top's global route by 16% and were not adopted
 (`runs/t7_t8_top_margin_and_tree.rst`).
 
-`make signoff` from a clean checkout (run C4, commit 7888ce6,
-`runs/c4_clean_signoff.rst`) took the slice to GDS and `SIGNOFF PASS
-trg_slice` and the top through both repair rounds (no router violation) in
-its first invocation, 14,499 s at NUM_THREADS=8. The top's GDS step then
-failed on a make-file fault (the slice's GDS was looked up before it
-existed, mended in 28fc7e2), and a second invocation restarted the top from
-its floorplan (the views' copy refreshed their dates, mended in 97ed34d) and
-was stopped. A third invocation with both fixes made the top's GDS and ran
-both sign-offs and the own checks in 5,494 s: `SIGNOFF PASS trg_slice`
-(28 passed, the same figures as C3's slice), and on the top, which has two
-repair rounds in C4, `SIGNOFF OPEN` with 26 passed and slack, clocks and
-electrical open (setup -41.8 ps, hold -5.8 ps at FF, port skew 63.1 ps, 32
-data pins over 160 ps). The status file read PASS for the top, since the
-target took the command's exit status; it now reads the verdict line
-(bd75c85). A single uninterrupted `make
-signoff` at the present commit, which adds the third repair round, has not
-been measured; C4 puts it near 19,000 s (an estimate).
+`make signoff` from a clean checkout ran without a stop in run C5 (commit
+61ca37a, 15,488 s at NUM_THREADS=8, with trials sharing the machine). Its
+status file reads `SIGNOFF PASS` for the slice, `SIGNOFF FAIL` for the top
+and FAIL for the own checks (clock slew at both levels, flat setup at SS).
+Run C4 (commit 7888ce6, `runs/c4_clean_signoff.rst`) needed three
+invocations and two make-file fixes (28fc7e2, 97ed34d), and its status file
+counted the top's exit status, which is now its verdict line (bd75c85).
 Earlier attempts (C1, C2, C3) stopped in the top's tree stage, in its
 detailed route and in its second repair round.
 
