@@ -100,6 +100,8 @@ The sign-off figures of the recorded runs are in signoff.csv, written by
 ``signoff run signoff/saltarello_trg.toml --record`` (T6, which replaced
 T5's rows). The slice's rows are C3's since
 ``signoff run -j 3 --record signoff/trg_slice.toml`` on C3's slice, which
-replaced S4's, and the top's rows are T9's since
-``signoff run -j 4 --record signoff/saltarello_trg.toml`` on T9's top,
-which replaced C3's (which had replaced T6's).
+replaced S4's, and the top's rows are C5's since
+``signoff run -j 12 --record signoff/saltarello_trg.toml`` on C5's top,
+with the pending file of the commit that records C5 (verdict
+``SIGNOFF OPEN``, 25 passed, the record check not applicable), which
+replaced T9's (which had replaced C3's and T6's).
