@@ -115,7 +115,11 @@ late on the same kind of net. Run T10 removes those nets.
 ==============
 
 The pending list gains a row for the top's data slew with C5's figure, and
-its other rows give C5's figures. The commits after 61ca37a change the top's
+its other rows give C5's figures. With that list,
+``signoff run -j 12 --record signoff/saltarello_trg.toml`` on C5's build
+gave ``SIGNOFF OPEN saltarello_trg (not signed off): 25 passed; open: slack,
+clocks, electrical`` (the record check is not applicable while it
+records), and C5's figures replaced T9's in ``runs/signoff.csv``. The commits after 61ca37a change the top's
 clock tree (run T10) and the slice's macro clock buffers (run T11); neither
 is in C5, and a ``make signoff`` of them has not run. The routed top of C5
 is ``runs/pictures/saltarello_trg_c5_routed.png``.

@@ -25,7 +25,8 @@ and C4 (setup +34.4 ps at SS, hold +11.9 ps at FF, drop 0.411%). The top,
 with its three repair rounds, ends `SIGNOFF FAIL` with 26 checks passing:
 setup -4.9 ps at SS on 1 endpoint, port skew 56.8 ps at SS and 50.2 ps at
 TT against 47.05 ps (32 of 585 port registers), and one data pin at
-161.4 ps against 160 ps, which the pending list did not yet hold. The
+161.4 ps against 160 ps, which the pending list did not yet hold; with
+that row added, the sign-off of C5's top reads `SIGNOFF OPEN`. The
 commits after 61ca37a give the top's ingress registers a clock tree of
 their own and carry the sample clock across the slices on a repeater in the
 centre channel (run T10), and drive the slice's macro clock pins from a
