@@ -33,3 +33,8 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_edges_per_cycle"   # FIGURE edges_per_cycle: edges measured per channel per cycle, densest workload
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline at 53% utilization of the frozen cell and macro area (4,644 um2), within 2.5%
+min = 8540
+max = 8980
