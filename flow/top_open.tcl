@@ -10,6 +10,7 @@ set_thread_count $::env(NUM_THREADS)
 # The kit's SIMPLE libraries put timing groups on output pins, which the
 # reader skips with a warning on every cell.
 suppress_message STA 1212
+suppress_message STA 1010
 
 # ----------------------------------------------------------------------------
 # Timing views
