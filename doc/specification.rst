@@ -536,74 +536,159 @@ operands behind a closed gate keep stale values.
 7 Size
 ======
 
+The planned size of each level is its count of synthesized cells at
+``EDGE_SLOTS`` = 8, which replaces the first plan. Sizes are counted in the
+standard cells of a level's own, without its macros and slices. The layout
+adds cells to the synthesized netlist, and sections 7.1 and 7.2 give them
+stage by stage for run C5, counted by ``scripts/cell_census.tcl``. Each cell
+is sorted into one of the classes of the table below, by its master, by its
+name in the synthesized netlist or by the prefix of its instance name. No
+cell of run C5 falls outside these classes.
+
+.. table:: Cell classes of the census
+
+   ============================= ===============================================
+   Class                         Cells
+   ============================= ===============================================
+   Synthesized logic cells       cells of the synthesized netlist under their
+                                 synthesized names, flip-flops and clock gates
+                                 included
+   Scan flip-flops               synthesized DFFHQN flip-flops swapped for SDFH
+                                 by the scan stage, counted in the synthesized
+                                 logic as well
+   Resized                       synthesized cells whose master differs from
+                                 synthesis other than by the scan swap, counted
+                                 in the synthesized logic as well
+   Scan port buffers             ``scan_in_buffer``, ``scan_out_buffer``
+   Design repair buffers         ``place`` (timing-driven placement), ``input``
+                                 and ``output`` (port buffers), ``wire``,
+                                 ``load_slew`` and ``fanout`` (design repair)
+   Clock tree buffers            ``clkbuf``, ``clkload``, ``delaybuf``,
+                                 ``clkdelay``, ``clkrep``
+   Hold buffers                  ``hold``
+   Setup repair buffers          ``rebuffer``, ``split``, ``clone``
+   Taps and end caps             cells of well tap masters (instances
+                                 ``TAP_TAPCELL_ROW`` and ``PHY_EDGE_ROW``)
+   Fillers and decaps            filler and decap masters, left out of the totals
+   ============================= ===============================================
+
 7.1 Channel slice
 -----------------
 
-The table below compares two syntheses with the planned cells by unit. The
-first slice synthesis is the flow's own synthesis of the whole slice, and its
-flip-flops are given beside it. The unit synthesis of the slice datapath
-synthesizes each datapath unit of the current RTL with the flow's hierarchy
-settings, and gives the clock gates of each unit after its other cells.
-Flip-flops are included in the cells.
+The planned size of the slice is 28,064 cells, the count of its synthesis at
+``EDGE_SLOTS`` = 8, with 3,021 flip-flops. It replaces the first plan of
+24,000 cells. The table below gives the planned size by unit, from the first
+slice synthesis, beside the first plan and the unit synthesis of the slice
+datapath. The unit synthesis synthesizes each datapath unit of the current
+RTL with the flow's hierarchy settings, and gives the clock gates of each unit
+after its other cells. Flip-flops are included in the cells. The synthesis of
+run C5 gives the same counts by unit.
 
 .. table:: Cells of the slice by unit
 
-   ===================================== ======= =========== =========== ==============
-   Unit                                  Planned First slice Flip-flops  Unit synthesis
-                                                 synthesis               of the slice
-                                                                         datapath
-   ===================================== ======= =========== =========== ==============
-   Level                                 1,500   1,428       298         1,164 + 5
-   Interpolator                          6,000   9,651       610         6,982 + 32
-   Pairing                               4,000   1,812       224         1,584 + 16
-   Classifier (compaction, check)        7,500   7,249       436         5,687 + 16
-   Histogram                             2,500   4,670       598         not run
-   Registers                             2,500   2,580       547         not run
-   Boundary registers, clock gates       \-      674         308         653 + 4
-   Total                                 24,000  28,064      3,021       16,070 + 73
-   ===================================== ======= =========== =========== ==============
+   ===================================== ========== =========== =========== ==============
+   Unit                                  First plan Planned,    Flip-flops  Unit synthesis
+                                                    first slice             of the slice
+                                                    synthesis               datapath
+   ===================================== ========== =========== =========== ==============
+   Level                                 1,500      1,428       298         1,164 + 5
+   Interpolator                          6,000      9,651       610         6,982 + 32
+   Pairing                               4,000      1,812       224         1,584 + 16
+   Classifier (compaction, check)        7,500      7,249       436         5,687 + 16
+   Histogram                             2,500      4,670       598         not run
+   Registers                             2,500      2,580       547         not run
+   Boundary registers, clock gates       \-         674         308         653 + 4
+   Total                                 24,000     28,064      3,021       16,070 + 73
+   ===================================== ========== =========== =========== ==============
 
 In the unit synthesis the compaction unit (``trg_compact``) takes 1,897 cells
 and 8 clock gates, and the check (``trg_classifier``) 3,790 cells and 8 clock
 gates. Its total covers the datapath units and the slice's own logic only.
 
-The first slice placement holds 29,050 standard cells, 99.3% of them LVT, with
-1,384 taps and end caps.
-
-The planned counts took a flip-flop as one cell. The kit's DFFHQN has only an
+The first plan took a flip-flop as one cell. The kit's DFFHQN has only an
 inverted output, and synthesis puts an inverter behind 2,321 of the 3,021 flip-
 flops, which accounts for more than half of the excess. The interpolator holds
 32 three-step divisions of about 260 cells each beside their registers. The
 histogram carries the 436 flip-flops of its two bank pipelines (read word, two
 forwarding registers and the mode count of each bank), and its lane search
 (1,076 cells) and level computation (956 cells). The pairing unit stays under
-its planned count, because its find-last scan moves only three flags and a
+its first plan, because its find-last scan moves only three flags and a
 7-bit position through its four levels.
 
 ``EDGE_SLOTS`` stays at 8. Eight slots are needed to measure 8 edges per cycle
 (8.5 Gb/s), and 8 is the only value from 6 to 10 that meets the throughput
-goal with the fewest cells. The slice's planned size is therefore replaced by
-its measured count.
+goal with the fewest cells. The planned size is therefore the count at 8.
+
+The table below gives what the layout of run C5 adds to the synthesized
+slice. Each column holds the database at the end of a stage. Column 1 is
+synthesis and 2_3 follows the taps (2_1), the scan swap (2_2) and the power
+grid. Column 3_3 follows global placement, the port buffers and design repair
+(3_2) and detailed placement. Column 3_4 follows scan stitching, 4_1 the clock
+tree with its design, setup and hold repair, and 5_1 global routing with its
+repair. Column 6 is the final database, to which fill and detailed routing add
+only fillers and decaps. The totals leave fillers and decaps out.
+
+.. table:: Cells added by the layout of the slice, run C5
+
+   ============================== ======== ======== ======== ======== ======== ======== ========
+   Class                          1        2_3      3_3      3_4      4_1      5_1      6
+   ============================== ======== ======== ======== ======== ======== ======== ========
+   **Cells**
+   Synthesized logic cells        28,064   28,064   28,064   28,064   28,064   28,064   28,064
+   Of these, scan flip-flops      0        3,021    3,021    3,021    3,021    3,021    3,021
+   Of these, resized              0        0        195      195      201      559      559
+   Scan port buffers              0        0        0        8        8        8        8
+   Design repair buffers          0        0        1,011    1,011    1,017    1,488    1,488
+   Clock tree buffers             0        0        0        0        626      626      626
+   Hold buffers                   0        0        0        0        1,747    1,784    1,784
+   Setup repair buffers           0        0        0        0        4        4        4
+   Taps and end caps              0        1,384    1,384    1,384    1,384    1,384    1,384
+   Total                          28,064   29,448   30,459   30,467   32,850   33,358   33,358
+   Fillers and decaps             0        0        0        0        0        0        39,046
+   **Cell area (um2)**
+   Synthesized logic cells        3,448.3  3,668.5  3,671.7  3,671.7  3,671.7  3,678.1  3,678.1
+   Of these, scan flip-flops      0.0      1,101.2  1,101.2  1,101.2  1,101.2  1,101.2  1,101.2
+   Of these, resized              0.0      0.0      12.2     12.2     12.7     38.3     38.3
+   Scan port buffers              0.0      0.0      0.0      0.6      0.6      0.6      0.6
+   Design repair buffers          0.0      0.0      95.5     95.5     95.9     140.8    140.8
+   Clock tree buffers             0.0      0.0      0.0      0.0      132.2    132.2    132.2
+   Hold buffers                   0.0      0.0      0.0      0.0      127.4    130.1    130.1
+   Setup repair buffers           0.0      0.0      0.0      0.0      0.3      0.3      0.3
+   Taps and end caps              0.0      40.4     40.4     40.4     40.4     40.4     40.4
+   Total                          3,448.3  3,708.9  3,807.5  3,808.1  4,068.4  4,122.4  4,122.4
+   Fillers and decaps             0.0      0.0      0.0      0.0      0.0      0.0      3,395.4
+   ============================== ======== ======== ======== ======== ======== ======== ========
+
+The layout adds 5,294 cells (18.9%) and 674.1 um2 (19.5%) to the synthesized
+slice. The scan swap adds 220.2 um2 without adding a cell. Without its taps
+and end caps the routed slice holds 31,974 standard cells in 4,082.0 um2,
+and the hold buffers take 3.2% of that area. At detailed placement 99.2% of
+the slice's cells are LVT.
 
 7.2 Top level
 -------------
 
-The table below compares the first top synthesis with the planned cells of
-the top's own logic.
+The planned size of the top's own logic is 15,952 cells, the count of the
+first top synthesis, with 2,361 flip-flops, 8 synchronizer flip-flops and 14
+clock gates. It replaces the first plan of 13,000 cells, and no logic is
+added to reach a size (Saltarello-TRG Design Review, DR-21). The table below
+gives the planned size by unit beside the first plan. The synthesis of run C5
+gives the same counts by unit.
 
 .. table:: Cells of the top level by unit
 
-   ========================================== ======= ====================
-   Unit                                       Planned First top synthesis
-   ========================================== ======= ====================
-   Ingress row and port buffers               1,300   1,037
-   Cross-channel trigger                      5,500   11,681
-   Timestamp, record formation, output        700     813
-   Record buffer control                      700     772
-   Register front end, bridge, top registers  2,800   1,604
-   Resets, clock gates, repair, tree          2,000   45
-   Total                                      13,000  15,952
-   ========================================== ======= ====================
+   ========================================== ========== =================
+   Unit                                       First plan Planned, first
+                                                         top synthesis
+   ========================================== ========== =================
+   Ingress row and port buffers               1,300      1,037
+   Cross-channel trigger                      5,500      11,681
+   Timestamp, record formation, output        700        813
+   Record buffer control                      700        772
+   Register front end, bridge, top registers  2,800      1,604
+   Resets, clock gates, repair, tree          2,000      45
+   Total                                      13,000     15,952
+   ========================================== ========== =================
 
 The trigger holds the Boolean mode (5,031 cells), the A-then-B mode (3,936)
 and the registers of stages 10 to 12 with the selection of the earliest
@@ -612,14 +697,59 @@ cycle with the first violation and the carried activity of the other three
 channels, and selects one of 16 truth-table bits for each. The A-then-B mode
 orders and measures each of the 64 pairs of A and B candidates. The
 timestamp takes 505 cells and the record output 308. The register front end
-takes 216 cells, the bridge 483 and the top registers 905.
+takes 216 cells, the bridge 483 and the top registers 905. The last unit row
+holds only the 45 synthesized cells of the reset unit. The clock gates are
+counted in their units, and the repair and tree buffers come with the layout.
 
-The top has 2,361 flip-flops, 8 synchronizer flip-flops and 14 clock gates.
-Repair and clock tree buffers come with placement and the tree, and the first
-top placement holds 17,957 cells. The top's planned size is corrected to its
-measured count of about 15,950 cells (Saltarello-TRG Design Review, DR-21),
-and no logic is added to reach a size. The block as placed holds about
-134,000 standard cells and 10 macros.
+The table below gives what the layout of run C5 adds to the top's own cells,
+in the classes of section 7. Column 1 is synthesis and 2_3 follows
+the taps (2_1), the scan swap (2_2) and the power grid. Column 3_2 follows
+timing-driven global placement (3_1) and the scan chains, and 3_4 the port
+buffers, design and setup repair (3_3) and detailed placement. Column 4_1
+follows the clock tree with its repair, and 5_3 global routing with its
+repair (5_1, 5_2) and detailed routing. Columns 5_4 and 5_5 follow the first two repair rounds
+after routing. Column 6 is the final database, which holds the cells of the
+third round (5_6). The top has no scan port buffers, and their row is left
+out.
+
+.. table:: Cells added by the layout of the top level, run C5
+
+   ============================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+   Class                          1        2_3      3_2      3_4      4_1      5_3      5_4      5_5      6
+   ============================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+   **Cells**
+   Synthesized logic cells        15,952   15,952   14,661   14,661   14,661   14,661   14,661   14,661   14,661
+   Of these, scan flip-flops      0        2,361    2,361    2,361    2,361    2,361    2,361    2,361    2,361
+   Of these, resized              0        0        311      319      341      345      345      394      435
+   Design repair buffers          0        0        2,557    3,427    3,433    3,565    3,565    3,564    3,646
+   Clock tree buffers             0        0        0        0        323      317      387      390      410
+   Hold buffers                   0        0        0        0        5,386    5,386    5,386    6,562    6,775
+   Setup repair buffers           0        0        0        40       5        5        5        5        6
+   Taps and end caps              0        3,703    3,703    3,703    3,703    3,703    3,703    3,703    3,703
+   Total                          15,952   19,655   20,921   21,831   27,511   27,637   27,707   28,885   29,201
+   Fillers and decaps             0        0        0        0        0        51,701   51,669   51,676   51,621
+   **Cell area (um2)**
+   Synthesized logic cells        1,993.9  2,166.1  2,074.0  2,074.3  2,074.5  2,074.6  2,074.6  2,074.6  2,074.8
+   Of these, scan flip-flops      0.0      860.6    860.6    860.6    860.6    860.6    860.6    860.6    860.6
+   Of these, resized              0.0      0.0      22.2     22.9     24.8     25.1     25.1     30.3     34.4
+   Design repair buffers          0.0      0.0      225.0    317.8    320.2    343.8    343.8    343.8    356.4
+   Clock tree buffers             0.0      0.0      0.0      0.0      61.8     61.2     79.3     79.9     82.0
+   Hold buffers                   0.0      0.0      0.0      0.0      393.1    393.1    393.1    478.9    494.4
+   Setup repair buffers           0.0      0.0      0.0      4.8      0.4      0.4      0.4      0.4      0.5
+   Taps and end caps              0.0      108.0    108.0    108.0    108.0    108.0    108.0    108.0    108.0
+   Total                          1,993.9  2,274.0  2,406.9  2,504.9  2,958.0  2,981.0  2,999.1  3,085.5  3,116.0
+   Fillers and decaps             0.0      0.0      0.0      0.0      0.0      7,697.8  7,679.8  7,593.4  7,562.9
+   ============================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+Timing-driven global placement removes 1,290 synthesized buffers and adds
+2,557 buffers of its own, and the scan chains remove one tie cell. The tree
+stage removes 39 buffers that placement left on the clock nets. The layout
+adds 13,249 cells (83.1%) and 1,122.1 um2 (56.3%) to the
+synthesized top. Without its taps and end caps the routed top holds 25,498
+standard cells in 3,008.0 um2, and the hold buffers take 16.4% of that
+area. The
+routed block of run C5 holds 153,394 standard cells without taps and
+fillers, 31,974 in each slice and 25,498 at the top, and 10 macros.
 
 8 Floorplan and clocking
 ========================
