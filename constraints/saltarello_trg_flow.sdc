@@ -76,10 +76,15 @@ set_output_delay {*}$reg_clock -min 0    $register_outputs
 
 # scan_en is left free so that layout sees the shift paths and the registers
 # behind clock gates at the functional periods. It changes only between
-# shift and capture, long before the next clock edge, so it enters at the
-# clock edge and has the whole period to cross the die from the west edge.
+# shift and capture, while the clocks run at the 10 ns shift period, and must
+# be stable at the port ten sample periods (9,410 ps) before the next edge.
+# Its sample clock paths therefore take ten cycles for setup, with the hold
+# check kept at the launch edge, as in the slice. The register clock's paths
+# keep their single period of 5,000 ps, which is tighter than the protocol.
 set_input_delay {*}$smp_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$smp_clock -min 0 [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk_smp]
+set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk_smp]
 
 # Each domain's scan enables are timed against its own clock. Against the
 # other clock they would fall under the crossing bound of one sample period,

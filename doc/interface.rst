@@ -102,6 +102,31 @@ discarded. A request pending when the sample domain alone is reset is executed
 after the sample reset ends. The ingress row accepts no samples while any part
 of the sample domain is in reset, and the record output stays low.
 
+2.3 Scan enable
+---------------
+
+``scan_en`` changes only between shift and capture, while both clocks run at
+the 10 ns shift period. It may change no earlier than the rising edge that
+ends the previous phase, and it must be stable at the port at least 9.41 ns
+(ten sample periods) before the next rising edge of either clock. The layout
+times its paths to the scan flops and the clock gates against exactly this
+separation, and the scan shift simulation changes ``scan_en`` at it.
+
+.. table:: Scan enable timing at the top-level port
+
+   =========================================== ========== ==================
+   Requirement                                 Value      Reference
+   =========================================== ========== ==================
+   change after the rising edge, at least      0 ns       clock edge at the
+                                                          mean register
+                                                          arrival
+   stable before the next rising edge          9.41 ns    same
+   clock period while ``scan_en`` changes      10 ns      both clocks
+   =========================================== ========== ==================
+
+The slice's own constraints take its ``scan_en`` port at the slice's input
+budget of 456 ps after the edge, with the same ten cycles to the next edge.
+
 3 Timing at the sample bus
 ==========================
 

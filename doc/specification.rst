@@ -1035,13 +1035,16 @@ one SDC for each level with ``scan_en`` free, so that placement, clock tree and
 routing repair see the scan hops and the gated registers at the functional
 period (Saltarello-TRG Design Review, DR-6).
 
-In the slice's flow SDC (``constraints/trg_slice_flow.sdc``) the paths from
-``scan_en`` take ten cycles (9.4 ns) for setup, with their hold check at the
-launch edge, because ``scan_en`` changes only between shift and capture while
-the clock runs at 10 ns. The top's flow SDC gives ``scan_en`` the whole period
-from the west edge. Both flow SDCs set a fanout limit (16 in the slice, 20 at
-the top), so that repair builds trees for ``scan_en`` and the reset
-distribution instead of buffer chains.
+In both flow SDCs the sample clock paths from ``scan_en`` take ten cycles
+(9.41 ns) for setup, with their hold check at the launch edge, because
+``scan_en`` changes only between shift and capture while the clocks run at
+10 ns, and must then be stable ten sample periods before the next edge
+(Saltarello-TRG Interface, section 2.3). The scan shift simulation changes
+``scan_en`` at exactly that separation and flags any shorter one. At the top,
+the register clock's paths from ``scan_en`` keep one period of 5 ns. Both
+flow SDCs set a fanout limit (16 in the slice, 20 at the top), so that repair
+builds trees for ``scan_en`` and the reset distribution instead of buffer
+chains.
 
 10.4 ECO margins
 ----------------
