@@ -243,6 +243,10 @@ own-scan-fails: | kit
 	  --report tests/cases/own_scan_chains_unparsed.txt $(SCAN_LIBERTY) --clock clk --high rst_n \
 	  --work $(OWN_FAULTS)/scan_unparsed > $(OWN_FAULTS)/scan_unparsed.txt
 	grep -q "scan_shift: FAIL, .*unparsed line" $(OWN_FAULTS)/scan_unparsed.txt
+	! TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan --netlist tests/cases/own_scan_good.v \
+	  --report tests/cases/own_scan_chains.txt $(SCAN_LIBERTY) --clock clk --high rst_n --scan-en-setup 5 \
+	  --work $(OWN_FAULTS)/scan_en_late > $(OWN_FAULTS)/scan_en_late.txt
+	grep -q "SCAN FAIL scan_en" $(OWN_FAULTS)/scan_en_late.txt
 	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan_top \
 	  --netlist tests/cases/own_scan_good.v --netlist tests/cases/own_scan_top.v \
 	  --report tests/cases/own_scan_top_chains.txt --block-report tests/cases/own_scan_chains.txt \

@@ -11,8 +11,12 @@ import re
 import subprocess
 import sys
 
-EXTRA_BITS = 64
-SHIFT_PERIOD_NS = 10.0
+EXTRA_BITS       = 64
+SHIFT_PERIOD_NS  = 10.0
+
+# scan_en must settle ten sample periods (10 x 0.941 ns) before the next
+# rising edge, which the flow's ten-cycle multicycle on scan_en assumes
+SCAN_EN_SETUP_NS = 9.41
 
 
 class CheckError(Exception):
@@ -264,15 +268,21 @@ def reference(path):
     return ".".join("\\" + part + " " for part in path)
 
 
-def write_testbench(bench_path, top, ports, chains, clocks, high, seed):
+def write_testbench(bench_path, top, ports, chains, clocks, high, seed, separation):
     scan_width = ports.get("scan_in", (None, 0))[1]
     if "scan_in" not in ports or "scan_out" not in ports or "scan_en" not in ports:
         raise CheckError(f"{top} has no scan_in, scan_out or scan_en port")
     if len(chains) != scan_width:
         raise CheckError(f"{len(chains)} chains in the report, {scan_width} scan inputs on {top}")
-    longest = max(len(entry["members"]) for entry in chains.values())
-    cycles = longest + EXTRA_BITS
-    generator = random.Random(seed)
+    if not 0 < separation < SHIFT_PERIOD_NS:
+        raise CheckError(f"scan_en separation {separation} ns lies outside the {SHIFT_PERIOD_NS} ns shift period")
+    longest      = max(len(entry["members"]) for entry in chains.values())
+    cycles       = longest + EXTRA_BITS
+    shift_edges  = cycles - 1
+    capture_edge = shift_edges + 1
+    lead         = SHIFT_PERIOD_NS - separation
+    setup_ps     = round(SCAN_EN_SETUP_NS * 1000)
+    generator    = random.Random(seed)
     lines = ["`timescale 1ns/1ps", "", "module scan_tb;", ""]
     connections = []
     for port, (direction, width) in ports.items():
@@ -281,13 +291,19 @@ def write_testbench(bench_path, top, ports, chains, clocks, high, seed):
         lines.append(f"  {kind} {vector}{port};")
         connections.append(f"    .{port}({port})")
     lines += ["", f"  {top} dut (", ",\n".join(connections), "  );", "",
-              "  integer edges = 0;", "  integer errors = 0;", ""]
+              "  integer edges  = 0;",
+              "  integer errors = 0;",
+              "  integer phase  = 1;",
+              "  integer shifts;", ""]
 
     # Patterns, one bit for each shift edge
     for chain in chains:
         bits = "".join(generator.choice("01") for _ in range(cycles))
         lines.append(f"  reg [{cycles - 1}:0] pattern{chain} = {cycles}'b{bits[::-1]};")
         lines.append(f"  integer output_errors{chain} = 0;")
+    for chain in chains:
+        bits = "".join(generator.choice("01") for _ in range(cycles))
+        lines.append(f"  reg [{cycles - 1}:0] second_pattern{chain} = {cycles}'b{bits[::-1]};")
     lines.append("")
 
     lines.append("  initial begin")
@@ -305,12 +321,46 @@ def write_testbench(bench_path, top, ports, chains, clocks, high, seed):
         lines.append(f"    {port} = {value};")
     lines.append("  end")
     lines.append("")
+
+    # The clocks first rise one period after time 0, so that the initial
+    # scan_en also meets its separation
     half = SHIFT_PERIOD_NS / 2
     for clock in clocks:
         if clock not in ports:
             raise CheckError(f"{top} has no clock port {clock}")
-        lines.append(f"  always #{half} {clock} = ~{clock};")
+        lines.append(f"  initial #{half} forever #{half} {clock} = ~{clock};")
     lines += ["", f"  always @(posedge {clocks[0]}) edges <= edges + 1;", ""]
+
+    # Shift, capture and shift again
+    lines += ["  initial begin",
+              f"    repeat ({shift_edges}) @(posedge {clocks[0]});",
+              f"    #{lead:.3f} scan_en = 1'b0;",
+              f"    @(posedge {clocks[0]});",
+              f"    #{lead:.3f} scan_en = 1'b1;",
+              "  end", ""]
+
+    # scan_en separation from each clock's next rising edge, in ps to keep
+    # rounding out of the comparison
+    lines += ["  realtime scan_en_change = 0;",
+              "  integer separation;",
+              f"  integer closest = {round(SHIFT_PERIOD_NS * 1000)};"]
+    for clock in clocks:
+        lines.append(f"  reg scan_en_pending_{clock} = 0;")
+    lines += ["", "  always @(scan_en) begin", "    scan_en_change = $realtime;"]
+    for clock in clocks:
+        lines.append(f"    scan_en_pending_{clock} = 1;")
+    lines += ["  end", ""]
+    for clock in clocks:
+        lines += [f"  always @(posedge {clock}) if (scan_en_pending_{clock}) begin",
+                  f"    scan_en_pending_{clock} = 0;",
+                  "    separation = $rtoi(($realtime - scan_en_change) * 1000.0 + 0.5);",
+                  "    if (separation < closest) closest = separation;",
+                  f"    if (separation < {setup_ps}) begin",
+                  f"      $display(\"SCAN FAIL scan_en changed to %b at %0.3f ns, %0.3f ns before the rising edge of {clock}, {SCAN_EN_SETUP_NS:.3f} ns required\",",
+                  "               scan_en, scan_en_change, separation / 1000.0);",
+                  "      errors = errors + 1;",
+                  "    end",
+                  "  end", ""]
 
     # After its length in edges, every flop holds its pattern bit, and QN
     # shows it inverted with the parity at its SI. From then on the output
@@ -326,28 +376,41 @@ def write_testbench(bench_path, top, ports, chains, clocks, high, seed):
             bit = length - 1 - index
             expected = f"~(pattern{chain}[{bit}] ^ 1'b{inversion})"
             lines.append(f"      if (dut.{reference(path)}.QN !== {expected}) begin")
-            lines.append(f"        if (wrong == 0) $display(\"SCAN FAIL chain {chain} first wrong state at index {index} {instance}\");")
+            lines.append(f"        if (wrong == 0) $display(\"SCAN FAIL chain {chain} first wrong state at index {index} {instance} in phase %0d\", phase);")
             lines.append("        wrong = wrong + 1;")
             lines.append("      end")
-        lines.append(f"      $display(\"chain {chain}: {length} flops, %0d hold a wrong bit\", wrong);")
+        lines.append(f"      $display(\"chain {chain} phase %0d: {length} flops, %0d hold a wrong bit\", phase, wrong);")
         lines.append("      errors = errors + wrong;")
         lines.append("    end")
         lines.append("  endtask")
         lines.append("")
 
+    # The capture edge loads unknown values, which only flush out. Phase 2
+    # counts its shifts from that edge and checks the second pattern.
     lines.append(f"  always @(negedge {clocks[0]}) begin")
+    lines.append(f"    if (edges == {capture_edge}) begin")
+    lines.append("      phase = 2;")
+    for chain in sorted(chains):
+        lines.append(f"      pattern{chain} = second_pattern{chain};")
+        lines.append(f"      output_errors{chain} = 0;")
+    lines.append("    end")
+    lines.append(f"    shifts = phase == 1 ? edges : edges - {capture_edge};")
+    lines.append("")
     for chain, entry in sorted(chains.items()):
         length = len(entry["members"])
-        lines.append(f"    if (edges == {length}) check_chain{chain};")
-        lines.append(f"    if (edges >= {length} && edges < {length + EXTRA_BITS} &&")
-        lines.append(f"        scan_out[{chain}] !== (pattern{chain}[edges - {length}] ^ 1'b{entry['out']})) begin")
-        lines.append(f"      if (output_errors{chain} < 5) $display(\"SCAN FAIL chain {chain} output bit %0d after %0d edges\", edges - {length}, edges);")
+        lines.append(f"    if (shifts == {length}) check_chain{chain};")
+        lines.append(f"    if (shifts >= {length} && shifts < {length + EXTRA_BITS} &&")
+        lines.append(f"        scan_out[{chain}] !== (pattern{chain}[shifts - {length}] ^ 1'b{entry['out']})) begin")
+        lines.append(f"      if (output_errors{chain} < 5) $display(\"SCAN FAIL chain {chain} output bit %0d after %0d edges in phase %0d\", shifts - {length}, edges, phase);")
         lines.append(f"      output_errors{chain} = output_errors{chain} + 1;")
         lines.append("      errors = errors + 1;")
         lines.append("    end")
-        lines.append(f"    scan_in[{chain}] <= pattern{chain}[edges];")
-    lines.append(f"    if (edges == {cycles - 1}) begin")
-    lines.append(f"      $display(\"FIGURE scan_shift_edges %0d\", edges);")
+        lines.append(f"    scan_in[{chain}] <= pattern{chain}[shifts];")
+    lines.append("")
+    lines.append(f"    if (phase == 2 && shifts == {shift_edges}) begin")
+    lines.append(f"      $display(\"FIGURE scan_shift_edges %0d\", 2 * {shift_edges});")
+    lines.append(f"      $display(\"FIGURE scan_capture_edge %0d\", {capture_edge});")
+    lines.append("      $display(\"FIGURE scan_en_separation_ns %0.3f\", closest / 1000.0);")
     lines.append("      if (errors == 0) $display(\"SCAN PASS\");")
     lines.append("      else $display(\"SCAN FAIL %0d errors\", errors);")
     lines.append("      $finish;")
@@ -375,7 +438,8 @@ def main():
     parser.add_argument("--high", action="append", default=[])
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--scan-en-setup", type=float, default=SCAN_EN_SETUP_NS)
+    parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
@@ -405,7 +469,7 @@ def main():
 
     bench = os.path.join(arguments.work, "scan_tb.v")
     write_testbench(bench, arguments.top, modules[arguments.top], chains, arguments.clock,
-                    arguments.high, arguments.seed)
+                    arguments.high, arguments.seed, arguments.scan_en_setup)
 
     program = os.path.join(arguments.work, "scan.vvp")
     compile_log = os.path.join(arguments.work, "compile.log")

@@ -166,8 +166,9 @@ Make `build/` a link to a cache folder before a long run.
 | `make own-fails` | shows that each own check fails on its planted fault, and that the netlist ordering script stops on a bad netlist |
 
 The project's own checks cover what `signoff` does not measure: a four-state
-reset simulation, a scan shift through every chain, clock slew at every clock
-pin, flat timing across the hierarchy, and the floorplan, channel, SLVT,
+reset simulation, a scan shift, capture and second shift through every chain
+with `scan_en` changed 9.41 ns before the next clock edge, clock slew at every
+clock pin, flat timing across the hierarchy, and the floorplan, channel, SLVT,
 latency and hold-buffer targets. Where `signoff` itself cannot serve, a
 pending row starting with `tool:` says so; there is none at present.
 
