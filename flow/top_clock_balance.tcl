@@ -298,6 +298,11 @@ foreach iterm [$smp_net getITerms] {
     }
     set mean [balance_mean $flops]
     set lead [expr {$mean - $slice_mean}]
+    foreach load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        if {[[$load getInst] getName] eq "clkbuf_south_clk_smp"} {
+            set lead [expr {$lead + $ingress_advance}]
+        }
+    }
     set taken 0.0
     set count 0
     foreach buffer [lreverse $chain] {

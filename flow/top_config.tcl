@@ -20,6 +20,16 @@ set dont_use {
     ICG*
 }
 
+# Hold repair with BUFx2 alone put 3,134 buffers into the tree stage of run
+# T12. The kit's hold buffers, barred with the other *xp* cells, give more
+# delay for their area.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+# An HB4xp67 gives about 45 ps at FF and 135 ps at SS, and one on a register
+# that also drives an output port left that port 20 ps short at SS in run
+# T12b, so hold repair at the tree keeps this much setup slack
+set hold_setup_margin 15
+
 # Views of the routed slice, one a corner, unless make names others
 set block_views     build/views
 if {[info exists ::env(BLOCK_VIEWS)]} {
@@ -59,6 +69,23 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Specification 10.4 (ECO margins): the production stepping adds 5 ps of hold
 # uncertainty, and flat timing reads hold 5 to 10 ps worse than the top alone.
 set hold_margin       15
+
+# The sample inputs count from the mean arrival of the top's registers, and
+# the ingress registers that take them were clocked up to 13 ps after it at
+# SS, which cost 1,548 hold buffers in run T10 while their paths into the
+# slices kept 157 ps of hold slack. The ingress tree is balanced this far
+# ahead of the slices instead, inside the port skew limit of 47 ps.
+set ingress_advance   40
+
+# The event registers take the slices' outputs and feed the trigger logic,
+# with 121 ps of setup slack from the slices at SS in run T10
+set event_registers   u_cross.event_*
+set event_advance     30
+
+# The record macros hold 100 ps for their write inputs, whose registers
+# launch from the same tree, with 360 ps of setup slack into the macros and
+# 270 ps of hold slack out of them
+set macro_advance     100
 
 # ----------------------------------------------------------------------------
 # Routing and fill

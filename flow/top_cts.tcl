@@ -118,6 +118,41 @@ puts "clock: $south_flops ingress registers on [$south_net getName]"
 create_clock -name clk_smp_south -period 941 [get_pins clkbuf_south_clk_smp/Y]
 
 # ----------------------------------------------------------------------------
+# Event registers on a tree of their own
+# ----------------------------------------------------------------------------
+
+# On the main tree's leaves the registers that take the slices' events were
+# clocked up to 57 ps after the trigger registers that they feed, which set
+# the top's worst setup paths in run T10, and after the slices launch the
+# events, which took a fifth of the hold buffers. They get a tree of their
+# own, which is balanced ahead of the main tree below.
+set event_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_event_clk_smp]
+set event_net [odb::dbNet_create $block clknet_event_clk_smp]
+$event_net setSigType CLOCK
+[$event_buffer findITerm Y] connect $event_net
+set event_flops 0
+set sum_x 0
+set sum_y 0
+foreach iterm [$smp_port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match $event_registers [$inst getName]]} {
+        $iterm disconnect
+        $iterm connect $event_net
+        incr event_flops
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+}
+if {$event_flops == 0} {
+    error "clock: no event registers match $event_registers"
+}
+$event_buffer setLocation [expr {$sum_x / $event_flops}] [expr {$sum_y / $event_flops}]
+$event_buffer setPlacementStatus PLACED
+create_clock -name clk_smp_event -period 941 [get_pins clkbuf_event_clk_smp/Y]
+puts "clock: $event_flops event registers on [$event_net getName]"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -137,7 +172,9 @@ clock_tree_synthesis \
     -no_insertion_delay \
     -repair_clock_nets
 delete_clock [get_clocks clk_smp_south]
+delete_clock [get_clocks clk_smp_event]
 [$south_buffer findITerm A] connect $smp_port_net
+[$event_buffer findITerm A] connect $smp_port_net
 
 # ----------------------------------------------------------------------------
 # Record macros onto the register tree
@@ -169,7 +206,8 @@ dict for {macro root} $macro_clocks {
     set best ""
     set best_distance 0
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]]
+            || [string match $::event_registers [$inst getName]]} {
             continue
         }
         set leaf [[$inst findITerm CLK] getNet]
@@ -259,13 +297,14 @@ proc mean_arrival {pins} {
 
 # Delay buffers ahead of the given load pins of a net, added until the mean
 # arrival of the registers below them reaches the target
-proc insert_delay {net loads flops target name x y} {
+proc insert_delay {net loads flops target name x y {rounding round}} {
     set block [ord::get_db_block]
     set step 16.0
     set mean [mean_arrival $flops]
     set added 0
     for {set round 0} {$round < 5} {incr round} {
-        set count [expr {int(round(($target - $mean) / $step))}]
+        set ratio [expr {($target - $mean) / $step}]
+        set count [expr {$rounding eq "floor" ? int(floor($ratio)) : int(round($ratio))}]
         if {$count <= 0} {
             break
         }
@@ -329,6 +368,29 @@ foreach inst [$block getInsts] {
         set slices_north [expr {max($slices_north, [[$inst getBBox] yMax])}]
     }
 }
+# The tree builder repeats the wire from the port to the root of the main
+# tree, which runs across the slices when the root lies east or west of the
+# centre channel. Those repeaters come out, since the trunk carries the clock.
+set repeaters {}
+foreach iterm [$smp_port_net getITerms] {
+    set inst [$iterm getInst]
+    while {[$iterm isInputSignal] && [string match wire* [$inst getName]]} {
+        lappend repeaters [$inst getName]
+        set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
+            expr {[$load isInputSignal] ? $load : [continue]}
+        }]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set iterm [lindex $loads 0]
+        set inst [$iterm getInst]
+    }
+}
+puts "clock: [llength $repeaters] repeaters between the port and the tree roots"
+if {[llength $repeaters]} {
+    remove_buffers {*}$repeaters
+}
+
 set north_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_north_clk_smp]
 set north_net [odb::dbNet_create $block clknet_north_clk_smp]
 $north_net setSigType CLOCK
@@ -391,6 +453,7 @@ estimate_parasitics -placement
 
 dict for {port net} $port_nets {
     lassign [tree_sinks $net] free_flops gates
+    set free_flops [lmap pin $free_flops {expr {[string match $event_registers $pin] ? [continue] : $pin}}]
     set target [mean_arrival $free_flops]
     puts "clock: $port [llength $free_flops] ungated registers at [format %.1f $target] ps"
     foreach gate $gates {
@@ -515,6 +578,7 @@ foreach iterm [$smp_net getITerms] {
         lappend flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
     }
     lappend top_flops {*}$flops
+    set flops [lmap pin $flops {expr {[string match $event_registers $pin] ? [continue] : $pin}}]
     lappend subtrees [$iterm getName] $flops
 }
 puts "clock: slices at [format %.1f $slice_mean] ps (insertion $insertion ps),\
@@ -524,14 +588,94 @@ puts "clock: slices at [format %.1f $slice_mean] ps (insertion $insertion ps),\
 # the root behind a BUFx4 broke the clock slew limit
 foreach {load flops} $subtrees {
     set mean [mean_arrival $flops]
-    lassign [pin_center [$block findITerm $load]] root_x root_y
-    if {$slice_mean > $mean + 8.0} {
-        set result [insert_delay $smp_net [list $load] $flops $slice_mean delaybuf_top_root $root_x $root_y]
-        puts "clock: [llength $flops] registers below $load at [format %.1f $mean] ps,\
-            [lindex $result 0] delay buffers, now at [format %.1f [lindex $result 1]] ps"
-    } elseif {$mean > $slice_mean + 8.0} {
-        puts "clock: the slices arrive [format %.1f [expr {$mean - $slice_mean}]] ps ahead of the registers below $load"
+    set target $slice_mean
+    if {$load eq "clkbuf_south_clk_smp/A"} {
+        set target [expr {$slice_mean - $ingress_advance}]
     }
+    lassign [pin_center [$block findITerm $load]] root_x root_y
+    if {$target > $mean + 8.0} {
+        # A tree with an advance stops short of its target rather than past it
+        set rounding [expr {$target < $slice_mean ? "floor" : "round"}]
+        set result [insert_delay $smp_net [list $load] $flops $target delaybuf_top_root $root_x $root_y $rounding]
+        puts "clock: [llength $flops] registers below $load at [format %.1f $mean] ps,\
+            [lindex $result 0] delay buffers, now at [format %.1f [lindex $result 1]] ps\
+            against [format %.1f $target] ps"
+    } elseif {$mean > $target + 8.0} {
+        puts "clock: the registers below $load arrive [format %.1f [expr {$mean - $target}]] ps after [format %.1f $target] ps"
+    }
+}
+
+# The event tree, below the north trunk, is delayed at its root to its
+# advance ahead of the slices
+set event_pins [lindex [tree_sinks $event_net] 0]
+set event_mean [mean_arrival $event_pins]
+set event_target [expr {$slice_mean - $event_advance}]
+if {$event_target > $event_mean + 8.0} {
+    lassign [pin_center [$event_buffer findITerm A]] root_x root_y
+    set result [insert_delay [[$event_buffer findITerm A] getNet] [list clkbuf_event_clk_smp/A] \
+        $event_pins $event_target delaybuf_event_root $root_x $root_y floor]
+    puts "clock: [llength $event_pins] event registers at [format %.1f $event_mean] ps,\
+        [lindex $result 0] delay buffers, now at [format %.1f [lindex $result 1]] ps\
+        against [format %.1f $event_target] ps"
+} else {
+    puts "clock: [llength $event_pins] event registers at [format %.1f $event_mean] ps\
+        against [format %.1f $event_target] ps"
+}
+
+# ----------------------------------------------------------------------------
+# Record macro clock taps
+# ----------------------------------------------------------------------------
+
+# A record macro on a leaf net was clocked 50 to 90 ps after the registers
+# that write it, and its inputs took a tenth of the hold buffers. Each macro
+# gets a buffer of its own on the tree net above its leaf whose arrival, with
+# about 30 ps for the buffer and its wire, comes nearest to the advance ahead
+# of the top's registers. The tap is chosen once, on the estimate.
+set macro_target [expr {[mean_arrival $top_flops] - $macro_advance}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set leaf [$clock_pin getNet]
+    set tap $leaf
+    set best_error 1e9
+    set net $leaf
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+            break
+        }
+        set arrival [get_property [get_pins [[$driver findITerm Y] getName]] arrival_max_rise]
+        set error [expr {abs($arrival + 30.0 - $macro_target)}]
+        if {$error < $best_error} {
+            set tap $net
+            set best_error $error
+        }
+        # The trunk below the north strip runs across the slices
+        if {[$driver getName] eq "clkbuf_north_clk_smp"} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    set name clkbuf_macro_[string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
+    set buffer_net [odb::dbNet_create $block clknet_macro_[string map {. _} [$inst getName]]]
+    $buffer_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $buffer_net
+    [$buffer findITerm Y] connect $buffer_net
+    [$buffer findITerm A] connect $tap
+    # Halfway along the wire from the tap's driver, which halves its delay
+    lassign [pin_center $clock_pin] pin_x pin_y
+    lassign [pin_center [[net_driver $tap] findITerm Y]] tap_x tap_y
+    $buffer setLocation [ord::microns_to_dbu [expr {($pin_x + $tap_x) / 2}]] \
+        [ord::microns_to_dbu [expr {($pin_y + $tap_y) / 2}]]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    puts "clock: [$inst getName] on [$tap getName] (was [$leaf getName]), at\
+        [format %.1f [get_property [get_pins [$clock_pin getName]] arrival_max_rise]] ps\
+        against [format %.1f $macro_target] ps"
 }
 
 # ----------------------------------------------------------------------------
@@ -585,7 +729,38 @@ report_clock_latency -include_internal_latency
 # which put a weak buffer in the clock path, so it is left out
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
+repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 50
+
+# The tree builder places its buffers at the centre of their sinks, which
+# put two of run C6's over a slice or in the centre channel, out of the
+# legalizer's reach. Those go to the nearer edge of the strip above or below.
+set margin [ord::microns_to_dbu 1.5]
+set slices_west [expr {1 << 30}]
+set slices_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+        set slices_west [expr {min($slices_west, [[$inst getBBox] xMin])}]
+        set slices_east [expr {max($slices_east, [[$inst getBBox] xMax])}]
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y + [$master getHeight] <= $slices_south || $y >= $slices_north
+        || $x < $slices_west || $x > $slices_east} {
+        continue
+    }
+    if {$y - $slices_south < $slices_north - $y} {
+        set y [expr {$slices_south - [$master getHeight] - $margin}]
+    } else {
+        set y [expr {$slices_north + $margin}]
+    }
+    $inst setLocation $x $y
+    puts "clock: [$inst getName] moved off the slices' band"
+}
 
 detailed_placement
 optimize_mirroring

@@ -77,3 +77,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use
 read_constraints $flow_sdc
 check_constraints
+
+# The kit's hold buffers are free for hold repair alone, since design repair
+# would take the smallest of them for slew
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::hold_cells
+}

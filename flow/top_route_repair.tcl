@@ -452,6 +452,26 @@ if {$repair_round <= 2} {
     }
 
     # The top's trees, the main tree and the ingress tree, against the slices
+    # The ingress tree is held its advance ahead of the others
+    proc reaches_ingress {iterm} {
+        set inst [$iterm getInst]
+        for {set depth 0} {$depth < 64} {incr depth} {
+            if {[$inst getName] eq "clkbuf_south_clk_smp"} {
+                return 1
+            }
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                return 0
+            }
+            set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
+                expr {[$load isInputSignal] ? $load : [continue]}
+            }]
+            if {[llength $loads] != 1} {
+                return 0
+            }
+            set inst [[lindex $loads 0] getInst]
+        }
+        return 0
+    }
     set slice_target [expr {[mean_arrival $slice_pins] + $slice_insertion}]
     set groups {}
     set target $slice_target
@@ -461,8 +481,9 @@ if {$repair_round <= 2} {
         foreach gate [lindex [tree_sinks $top_net] 1] {
             lappend top_flops {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
         }
-        lappend groups $top_root $top_flops
-        set target [expr {max($target, [mean_arrival $top_flops])}]
+        set advance [expr {[reaches_ingress $top_root] ? $ingress_advance : 0.0}]
+        lappend groups $top_root $top_flops $advance
+        set target [expr {max($target, [mean_arrival $top_flops] + $advance)}]
     }
     # A late tree delays the slices' feed, and the other trees follow it
     if {$target > $slice_target} {
@@ -470,11 +491,11 @@ if {$repair_round <= 2} {
         puts [format "balance: top registers up to %.1f ps, slices %.1f ps (insertion %s), %d feed delay buffers, now %.1f ps" \
             $target $slice_target $slice_insertion $added [expr {$after + $slice_insertion}]]
     }
-    foreach {top_root top_flops} $groups {
+    foreach {top_root top_flops advance} $groups {
         set before [mean_arrival $top_flops]
-        lassign [delay_ahead $top_root $top_flops $target] added after
+        lassign [delay_ahead $top_root $top_flops [expr {$target - $advance}]] added after
         puts [format "balance: target %.1f ps, %d registers below %s at %.1f ps, %d root delay buffers, now %.1f ps" \
-            $target [llength $top_flops] [$top_root getName] $before $added $after]
+            [expr {$target - $advance}] [llength $top_flops] [$top_root getName] $before $added $after]
     }
 
     # Gated groups against the ungated registers of their clock
@@ -687,7 +708,7 @@ if {$repair_round == 3} {
 # round repairs setup and hold on the extracted clock.
 if {$repair_round == 2} {
     repair_timing -setup -setup_margin 10 -skip_gate_cloning
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+    repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
     repair_reports repaired
 }
 
@@ -699,7 +720,7 @@ if {$repair_round == 2} {
 if {$repair_round == 3} {
     repair_design -slew_margin 20
     repair_timing -setup -setup_margin 10 -skip_gate_cloning
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+    repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
     repair_reports repaired
 }
 
