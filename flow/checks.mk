@@ -144,12 +144,30 @@ own-targets:
 .PHONY: own-targets
 
 # ----------------------------------------------------------------------------
+# Clock reference of the top
+# ----------------------------------------------------------------------------
+
+# Mean clock arrival at the top's registers for each corner, from which every
+# port budget counts
+own-clock-reference: | kit
+	@mkdir -p $(OWN)
+	@for corner in $(OWN_CORNERS); do \
+	  CORNER=$$corner CONFIG=flow/top_config.tcl BLOCK_VIEWS=$(TOP_VIEWS) INPUT=$(TOP_FINAL_ODB) \
+	    SPEF=$(TOP_FINAL_SPEF) SDC=constraints/saltarello_trg.sdc NUM_THREADS=$(OWN_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/clock_reference.tcl 2>&1 \
+	    | grep "^clock_reference" || echo "clock_reference: FAIL, no figure at $$corner"; \
+	done | tee $(OWN)/clock_reference.txt; \
+	! grep -q FAIL $(OWN)/clock_reference.txt
+
+.PHONY: own-clock-reference
+
+# ----------------------------------------------------------------------------
 # Every check on the final layouts
 # ----------------------------------------------------------------------------
 
 own-signoff:
 	$(MAKE) --no-print-directory -k own-xprop own-scan-slice own-scan-top own-clock-slew-slice \
-	  own-clock-slew-top own-flat-timing own-targets
+	  own-clock-slew-top own-flat-timing own-targets own-clock-reference
 
 .PHONY: own-signoff
 
@@ -310,9 +328,18 @@ own-canon-fails:
 	! flow/canon_netlist.py tests/cases/canon_collision.v $(OWN_FAULTS)/canon_collision.v 2> $(OWN_FAULTS)/canon_collision.txt
 	grep -q "is also a cell name" $(OWN_FAULTS)/canon_collision.txt
 
+own-clock-reference-fails: | kit
+	@mkdir -p $(OWN_FAULTS)
+	! CORNER=SS CONFIG=flow/top_config.tcl BLOCK_VIEWS=$(TOP_VIEWS) INPUT=$(TOP_FINAL_ODB) \
+	  SPEF=tests/cases/missing.spef SDC=constraints/saltarello_trg.sdc NUM_THREADS=1 \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_reference.tcl \
+	  > $(OWN_FAULTS)/clock_reference_missing.txt 2>&1
+	grep -q "clock_reference: FAIL, no file" $(OWN_FAULTS)/clock_reference_missing.txt
+
 own-fails:
 	$(MAKE) --no-print-directory own-xprop-fails own-scan-fails own-clock-slew-fails \
-	  own-flat-timing-fails own-targets-fails own-canon-fails
+	  own-flat-timing-fails own-targets-fails own-canon-fails own-clock-reference-fails
 	@echo "own-fails: every planted fault failed its check"
 
-.PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-canon-fails own-fails
+.PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-canon-fails
+.PHONY: own-clock-reference-fails own-fails
