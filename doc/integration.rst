@@ -150,6 +150,13 @@ histogram and record memories keep their contents through shift. The reset
 synchronizers are not on a chain, so both resets should be held high through
 shift and capture.
 
+``scan_en`` changes only between shift and capture, while both clocks run at
+10 ns. It may change no earlier than the rising edge that ends the previous
+phase and must be stable at the port 9.41 ns (ten sample periods) before the
+next rising edge of either clock, as the Saltarello-TRG Interface, section
+2.3, states. The block's layout times its ``scan_en`` paths against exactly
+that separation, so a tester or test controller must keep it.
+
 ``scan_en`` enters at the south end of the west edge with ``scan_in[15:0]``,
 level with the slices' scan inputs, and ``scan_in[19:16]`` and ``scan_out``
 lie level with the north strip, where the slices' chains end.

@@ -43,8 +43,8 @@ measured it. The runs are described in `runs/runs.rst`.
 |---|---|---|---|
 | Edges per channel per cycle | at least 8 | 8.000 | F1, bench workload |
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
-| Slice setup at SS, 0.941 ns | WNS >= 0 | +34.4 ps (extracted); S4 +32.9 ps | C3, S4 |
-| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (extracted); S4 +11.6 ps | C3, S4 |
+| Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (extracted); C5 +34.4 ps | C6, C5 |
+| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (extracted) | C6, C5 |
 | Top setup at SS | WNS >= 0 | -4.9 ps (extracted, 1 endpoint); T9 -8.1 ps | C5, T9 |
 | Top hold | WNS >= 0 | +14.6 ps at FF, met at every corner; T9 +14.3 ps | C5, T9 |
 | Flat timing across the hierarchy | WNS >= 0 | setup -4.9 ps at SS, hold +3.0 ps at FF | C5, own check |
@@ -52,12 +52,13 @@ measured it. The runs are described in `runs/runs.rst`.
 | Clock slew at every clock pin | at most 80 ps | slice 91.0 ps at the macro clock buffers at SS; top 94.8 ps, 1 pin over at every corner | C5, own check |
 | Data slew, top | at most 160 ps | 161.4 ps, 1 pin over at SS; T9 no pin over | C5, T9 |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
+| Slice die area | 8,540 to 8,980 um2 | 8,823 um2 | C6, sign-off goals |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.403%, VSS 0.411% (C3); VSS 0.585% in the rebuild C2 | C3, C2 |
 | Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | C5, T9 |
-| Slice cells | 24,000 planned | 28,064 synthesized, 31,974 placed | C3 |
-| Top cells of its own | 13,000 planned | 15,952 synthesized, 25,498 routed | T1, C5 |
+| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C6 |
+| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 25,498 routed | T1, C5 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
 | Hold buffers after the ECO | under 8% of cell area | slice 3.19%, top 16.4%, before any ECO | C5, own check |
