@@ -167,7 +167,12 @@ proc balance_tree_nets {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && ![string match delaybuf_gate* [$inst getName]]} {
+        # The ingress and event trees run ahead of the main tree on purpose,
+        # and a gate hung on one of them in run T12 loaded an event leaf
+        # to 105 ps
+        if {[string match BUF* [[$inst getMaster] getName]] && ![string match delaybuf_gate* [$inst getName]]
+            && [$inst getName] ni {clkbuf_south_clk_smp clkbuf_event_clk_smp}
+            && ![string match delaybuf_event_root* [$inst getName]]} {
             lappend nets {*}[balance_tree_nets [[$inst findITerm Y] getNet]]
         }
     }
