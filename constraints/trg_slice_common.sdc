@@ -3,7 +3,23 @@
 # ============================================================================
 
 # Units are ps and fF. The mode file sets clk_smp_period and scan_en_mode
-# (0, 1 or free) before it reads this file.
+# (0, 1 or free) before it reads this file. The production stepping's files
+# set the figures below as well; the defaults are the base stepping's.
+
+foreach {name value} {
+    hold_uncertainty    5
+    data_transition     160
+    sample_input_min    0
+    config_input_min    0
+    scan_input_min      0
+    config_output_min   0
+    event_output_min    0
+    scan_output_min     0
+} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Clock clk_smp
@@ -11,7 +27,7 @@
 
 create_clock -name clk_smp -period $clk_smp_period [get_ports clk_smp]
 set_clock_uncertainty -setup 28 [get_clocks clk_smp]
-set_clock_uncertainty -hold 5 [get_clocks clk_smp]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_smp]
 set_max_transition -clock_path 80 [get_clocks clk_smp]
 
 # ----------------------------------------------------------------------------
@@ -38,7 +54,7 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-set_max_transition 160 [current_design]
+set_max_transition $data_transition [current_design]
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -61,7 +77,8 @@ set_load 4 [all_outputs]
 # its north edge. A port path therefore holds one register and one short wire
 # on each side of the boundary, so the period less the setup uncertainty is
 # split evenly: each side gets half of 941 - 28 = 913 ps, which is 456 ps.
-# Hold is checked from the clock edge itself (minimum delays of 0).
+# Hold is checked from the clock edge itself (minimum delays of 0); the
+# production stepping takes the worst of the four placements instead.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_smp]
@@ -76,20 +93,20 @@ set scan_outputs [get_ports {scan_out[*]}]
 
 # Sample bus
 set_input_delay {*}$outside -max $budget $sample_inputs
-set_input_delay {*}$outside -min 0 $sample_inputs
+set_input_delay {*}$outside -min $sample_input_min $sample_inputs
 
 # Register bus and reset
 set_input_delay {*}$outside -max $budget $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+set_input_delay {*}$outside -min $config_input_min $config_inputs
 set_output_delay {*}$outside -max $budget $config_outputs
-set_output_delay {*}$outside -min 0 $config_outputs
+set_output_delay {*}$outside -min $config_output_min $config_outputs
 
 # Events
 set_output_delay {*}$outside -max $budget $event_outputs
-set_output_delay {*}$outside -min 0 $event_outputs
+set_output_delay {*}$outside -min $event_output_min $event_outputs
 
 # Scan
 set_input_delay {*}$outside -max $budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $scan_input_min $scan_inputs
 set_output_delay {*}$outside -max $budget $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min $scan_output_min $scan_outputs
