@@ -294,6 +294,19 @@ own-targets-fails:
 	grep -q "latency FAIL 16 cycles" $(OWN_FAULTS)/latency.txt
 	! scripts/check_latency.sh $(OWN_FAULTS)/no_such.log $(LATENCY_LIMIT)
 
+# The production limits differ from the base limits in the data slew and
+# the hold uncertainty alone; the planted copy also loosens the drop limit
+own-eco-limits:
+	scripts/check_eco_limits.py signoff/trg_slice.limits.toml signoff/trg_slice_eco.limits.toml
+
+own-eco-limits-fails:
+	@mkdir -p $(OWN_FAULTS)
+	! scripts/check_eco_limits.py signoff/trg_slice.limits.toml tests/cases/eco_limits_planted.toml \
+	  > $(OWN_FAULTS)/eco_limits.txt
+	cat $(OWN_FAULTS)/eco_limits.txt
+	grep -q "FAIL, 1 differences besides the two production values: limits.ir_drop_pct is 0.6" \
+	  $(OWN_FAULTS)/eco_limits.txt
+
 # Two numberings of one netlist give one file; a used but undeclared net and
 # a net renamed onto a cell's name stop the script
 own-canon-fails:
@@ -308,7 +321,8 @@ own-canon-fails:
 
 own-fails:
 	$(MAKE) --no-print-directory own-xprop-fails own-scan-fails own-clock-slew-fails \
-	  own-flat-timing-fails own-targets-fails own-canon-fails
+	  own-flat-timing-fails own-targets-fails own-canon-fails own-eco-limits-fails
 	@echo "own-fails: every planted fault failed its check"
 
 .PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-canon-fails own-fails
+.PHONY: own-eco-limits own-eco-limits-fails

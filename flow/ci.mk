@@ -15,8 +15,9 @@ ci-function-top:
 # The sign-off runs and the flows share no files, so they run side by side
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target \
-	  ci-function-slice ci-function-top ci-slice ci-top own-xprop own-canon-fails
-	@echo "ci: 6 passed, 0 failed"
+	  ci-function-slice ci-function-top ci-slice ci-top own-xprop own-canon-fails \
+	  own-eco-limits own-eco-limits-fails
+	@echo "ci: 8 passed, 0 failed"
 
 .PHONY: ci ci-function-slice ci-function-top
 
