@@ -1,70 +1,56 @@
 # ============================================================================
-# eco.tcl : slew and hold ECO on a routed database
+# eco.tcl : slew and hold repair of the routed slice
 # ============================================================================
 
-# The slice's open script reads stage_corners, the top's reads corners
-set stage_corners {ss ff}
-set corners       {ss ff}
+# The first of the ECO's three sessions: repair, legalisation and the
+# incremental global route. eco_route.tcl routes the result in a session of
+# its own, and eco_final.tcl writes and times the ECO revision.
+
+set stage_corners {ss tt ff}
 set ::clock_tree_built 1
-set open_script flow/open.tcl
-if {[info exists ::env(OPEN_SCRIPT)]} {
-    set open_script $::env(OPEN_SCRIPT)
-}
-source $open_script
-set_propagated_clock [all_clocks]
+source flow/open.tcl
+source flow/eco_figures.tcl
 
 set out    $::env(OUT)
-set stage  $::env(STAGE)
-set report $::env(REPORT_DIR)/$stage
-
-set slew_margin    25
-set eco_allowance  0.03
+set base   [file rootname $out]
+set report $::env(REPORT_DIR)/$::env(STAGE)
+set block  [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Figures
+# Parasitics of the routed input
 # ----------------------------------------------------------------------------
 
-# Worst data slew, data pins over the limit, data nets over the limit and
-# over the repair target, setup at SS and hold at FF, all in ps
-proc eco_figures {limit target} {
-    set worst 0.0
-    set pins_over 0
-    set nets_over {}
-    set nets_target {}
-    foreach pin [get_pins -hierarchical *] {
-        if {[get_property $pin is_clock]} {
-            continue
-        }
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} {
-            set worst $slew
-        }
-        if {$slew <= $target} {
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} {
-            continue
-        }
-        dict set nets_target [get_full_name $net] 1
-        if {$slew > $limit} {
-            incr pins_over
-            dict set nets_over [get_full_name $net] 1
-        }
-    }
-    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-    set hold  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-    return [dict create worst_slew $worst pins_over $pins_over \
-        nets_over [dict size $nets_over] nets_target [dict size $nets_target] \
-        setup_ss $setup hold_ff $hold]
+# The kit has one set of extraction rules, so the final stage's SPEF serves
+# every corner. The constraints are read again once the clock is propagated
+# on extracted wires, so that the port budgets' reference register is the
+# one nearest the mean arrival, as sign-off picks it.
+set_propagated_clock [all_clocks]
+foreach corner $stage_corners {
+    read_spef -corner $corner $::env(SPEF)
 }
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
 
-# Master, origin and orientation of every standard cell, and the pins of
-# every signal net
+set slew_limit  [sta::max_slew_check_limit]
+set slew_target [expr {$slew_limit * (100 - $eco_slew_margin) / 100.0}]
+set before [eco_figures $slew_limit $slew_target]
+print_figures before $before
+
+report_checks -scenes ff -path_delay min -group_path_count 20 -format end > $report.before_hold.rpt
+report_check_types -max_slew -violators > $report.before_slew.rpt
+
+# ----------------------------------------------------------------------------
+# Start of the repair
+# ----------------------------------------------------------------------------
+
+# Fill comes out, so that new and resized cells find room, and goes back in
+# ahead of the route. Every cell's master and place, and every net's pins,
+# are kept to find what the repair changed.
+remove_fillers
+
 proc layout_snapshot {} {
-    set block [ord::get_db_block]
     set cells {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
             continue
@@ -72,7 +58,7 @@ proc layout_snapshot {} {
         dict set cells [$inst getName] [list [$master getName] {*}[$inst getOrigin] [$inst getOrient]]
     }
     set nets {}
-    foreach net [$block getNets] {
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
             continue
         }
@@ -84,109 +70,70 @@ proc layout_snapshot {} {
     }
     return [dict create cells $cells nets $nets]
 }
+set start [layout_snapshot]
 
-proc print_figures {label figures} {
-    dict with figures {
-        puts [format "eco: %s, worst data slew %.1f ps, %d pins over the limit,\
-            %d nets over the target, setup %.1f ps at SS, hold %.1f ps at FF" \
-            $label $worst_slew $pins_over $nets_target $setup_ss $hold_ff]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Nets that the repair changes are estimated from placement; every other
+# net keeps its extracted parasitics
+est::set_parasitics_src placement
+
+# The clock tree is frozen: its nets and buffers are kept from the repair.
+# Clock gates stay free, since a dont_touch gate stops repair on the net to
+# its enable (RSZ-3006).
+set clock_nets [get_nets -of_objects [get_pins -hierarchical -filter "is_clock==1" *]]
+set clock_buffers {}
+foreach pin [get_pins -of_objects $clock_nets -filter "direction==output"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend clock_buffers $cell
     }
 }
-
-proc destroy_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Parasitics of the routed input
-# ----------------------------------------------------------------------------
-
-# Extraction rewrites the wires and drops the router's patches, so an input
-# without SPEF is extracted in a session of its own
-if {[info exists ::env(SPEF_SS)] && [info exists ::env(SPEF_FF)]} {
-    set spef_ss $::env(SPEF_SS)
-    set spef_ff $::env(SPEF_FF)
-} else {
-    set spef_ss $report.input.spef
-    set spef_ff $spef_ss
-    set extract_commands [join [list \
-        "source flow/kit.tcl" \
-        "if {\[catch {" \
-        "    read_db $::env(INPUT)" \
-        "    define_process_corner -ext_model_index 0 X" \
-        "    extract_parasitics -ext_model_file \$kit_dir/rcx_patterns.rules" \
-        "    write_spef $spef_ss" \
-        "} message\]} {" \
-        "    puts stderr \$message" \
-        "    exit 1" \
-        "}" \
-    ] "\n"]
-    exec -ignorestderr openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit \
-        << $extract_commands >@ stdout 2>@ stderr
-}
-read_spef -corner ss $spef_ss
-read_spef -corner ff $spef_ff
-
-set slew_limit  [sta::max_slew_check_limit]
-set slew_target [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
-set before [eco_figures $slew_limit $slew_target]
-print_figures before $before
-set start  [layout_snapshot]
+set_dont_touch $clock_nets
+set_dont_touch $clock_buffers
+puts "eco: [llength $clock_nets] clock nets and [llength $clock_buffers] clock buffers kept"
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[info exists route_adjustments]} {
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-} elseif {[info exists route_adjustment]} {
-    set_global_routing_layer_adjustment $signal_layers $route_adjustment
-}
-
-remove_fillers
-global_route -start_incremental
-
-# The guides are loaded from the database, and only the nets that repair
-# changes are estimated from their global routes. estimate_parasitics would
-# replace the SPEF on every net. Without the guides, repair stops with
-# RSZ-0074 on the first net that it buffers.
-if {![grt::have_routes]} {
-    error "the database holds no global routes"
-}
-est::set_parasitics_src global_routing
-
-repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Buffers on long nets can cost setup, which must stay met at SS
+# Slew first, since buffers on long nets move the arrivals that hold and
+# setup repair then see
+repair_design -slew_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 0} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
 }
 
 set repaired [eco_figures $slew_limit $slew_target]
 print_figures repaired $repaired
 
+unset_dont_touch $clock_nets
+unset_dont_touch $clock_buffers
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are locked, so that only new and resized cells move
+# The kit's threshold-voltage flavours of a cell share its outline and pin
+# shapes: a cell swapped between them keeps its place and its wires
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+
+# Unchanged and swapped cells are locked, so that only new and resized
+# cells move
 set start_cells [dict get $start cells]
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
         continue
     }
-    if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[footprint [lindex [dict get $start_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -205,17 +152,29 @@ set end       [layout_snapshot]
 set end_cells [dict get $end cells]
 set added   0
 set resized 0
+set swapped 0
 set moved   0
 set removed 0
 set touched {}
 dict for {name cell} $end_cells {
     if {![dict exists $start_cells $name]} {
         incr added
-    } elseif {[lindex $cell 0] ne [lindex [dict get $start_cells $name] 0]} {
+        dict set touched $name 1
+        continue
+    }
+    set was [dict get $start_cells $name]
+    if {$cell eq $was} {
+        continue
+    }
+    if {[lindex $cell 0] ne [lindex $was 0]} {
         incr resized
-    } elseif {$cell ne [dict get $start_cells $name]} {
-        incr moved
     } else {
+        incr moved
+    }
+    # Same outline, pins and place: its wires stay
+    if {[lrange $cell 1 end] eq [lrange $was 1 end]
+        && [footprint [lindex $cell 0]] eq [footprint [lindex $was 0]]} {
+        incr swapped
         continue
     }
     dict set touched $name 1
@@ -225,15 +184,22 @@ dict for {name cell} $start_cells {
         incr removed
     }
 }
-set changed   [expr {$added + $resized + $moved + $removed}]
-set allowance [expr {int($eco_allowance * [dict size $start_cells])}]
-puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $changed of $allowance allowed"
-if {$changed > $allowance} {
-    error "the ECO changes $changed cells, over the allowance of $allowance"
+set kinds {}
+dict for {name cell} $end_cells {
+    if {![dict exists $start_cells $name]} {
+        regexp {^[A-Za-z_]*} $name kind
+        dict incr kinds $kind
+    }
 }
+puts "eco: added cells by name: $kinds"
+
+set standard_cells [dict get $before cells]
+set changed [expr {$added + $resized + $moved + $removed}]
+set allowed [expr {int($eco_change_limit_pct / 100.0 * $standard_cells)}]
+puts "eco: $added cells added, $resized resized ($swapped in flavour only), $moved moved,\
+    $removed removed, $changed of $allowed allowed"
 
 # A net is routed again when its pins changed or one of its cells moved
-set block [ord::get_db_block]
 set start_nets [dict get $start nets]
 set rerouted {}
 dict for {name pins} [dict get $end nets] {
@@ -249,141 +215,87 @@ dict for {name pins} [dict get $end nets] {
 }
 puts "eco: [llength $rerouted] nets to route again"
 
+# The figures and counts go to the final session's report
+set file [open $report.changes w]
+puts $file [list before $before repaired $repaired added $added resized $resized \
+    swapped $swapped moved $moved removed $removed allowed $allowed \
+    rerouted [llength $rerouted] slew_limit $slew_limit slew_target $slew_target]
+close $file
+
+if {$changed > $allowed} {
+    error "the ECO changes $changed cells, over the allowance of $allowed"
+}
+
 # ----------------------------------------------------------------------------
-# Fill and route
+# Fill
 # ----------------------------------------------------------------------------
 
 # Each implant needs fill of its own flavour. Fill goes in ahead of the
-# router, so that the router sees the decaps' metal.
+# route, so that the router sees the decaps' metal.
 set fillers {}
 foreach vt $vts {
     foreach cell $fill_cells {
         lappend fillers [regsub {_L$} $cell _$vt]
     }
 }
-filler_placement [lsort -unique $fillers]
+filler_placement $fillers
 global_connect
-check_placement -verbose
-
-destroy_wires $rerouted
-global_route -end_incremental -congestion_report_file $report.congestion.rpt
-
-set route_args [list -output_drc $report.route_drc.rpt -verbose 1]
-if {[info exists route_iterations]} {
-    lappend route_args -droute_end_iter $route_iterations
-}
-
-# The router can stop with DRT-1231 on a pin of an untouched net next to a
-# new cell. Such nets lose their wires too, and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set blocked {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend blocked [$iterm getNet]
-        }
-    }
-    if {$attempt == 3 || ![llength $blocked]} {
-        error "detailed route failed: $message"
-    }
-    puts "eco: route attempt $attempt stopped on [llength $blocked] pins without access, their nets are routed again"
-    destroy_wires [lsort -unique $blocked]
-}
-
-set antennas [check_antennas]
-global_connect
-
-# Open nets and router markers stop the flow
-if {![design_is_routed -verbose]} {
-    error "nets are left unrouted"
-}
-set violations [drt::detailed_route_num_drvs]
-puts "route: $violations router violations"
-if {$violations} {
-    write_db [file rootname $out]_failed.odb
-    error "$violations router violations"
-}
-
 check_placement -verbose
 check_supply_pins
-write_db $out
 
 # ----------------------------------------------------------------------------
-# Routed timing
+# Incremental global route
 # ----------------------------------------------------------------------------
 
-# The database is written ahead of extraction, which drops the router's
-# patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef [file rootname $out].spef
-read_spef -corner ss [file rootname $out].spef
-read_spef -corner ff [file rootname $out].spef
-set routed [eco_figures $slew_limit $slew_target]
-print_figures routed $routed
-
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-
-set rows [list \
-    "Worst data slew at SS (ps)"           worst_slew  %.1f \
-    "Data pins over $slew_limit ps"        pins_over   %d \
-    "Data nets over $slew_limit ps"        nets_over   %d \
-    "Data nets over $slew_target ps"       nets_target %d \
-    "Worst setup slack at SS (ps)"         setup_ss    %.1f \
-    "Worst hold slack at FF (ps)"          hold_ff     %.1f \
-]
-set lines [list [format "%-36s %10s %10s %10s" Figure Before Repaired Routed] [string repeat - 69]]
-foreach {label key form} $rows {
-    set values {}
-    foreach figures [list $before $repaired $routed] {
-        lappend values [format $form [dict get $figures $key]]
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    lappend lines [format "%-36s %10s %10s %10s" $label {*}$values]
 }
-lappend lines "" [format "%-36s %10s" Change Cells] [string repeat - 47]
-foreach {label value} [list \
-    "Added"                     $added \
-    "Resized"                   $resized \
-    "Moved"                     $moved \
-    "Removed"                   $removed \
-    "Allowance, [expr {round($eco_allowance * 100)}]% of the cells" $allowance \
-    "Nets routed again"         [llength $rerouted] \
-    "Route attempts"            $attempt \
-    "Antenna violations"        $antennas \
-] {
-    lappend lines [format "%-36s %10s" $label $value]
-}
-lappend lines "" \
-    "Before: the input database with its SPEF. Repaired: the same, with the" \
-    "changed nets estimated from global routes. Routed: extracted after the" \
-    "incremental route."
 
-set file [open $report.rpt w]
-puts $file [join $lines "\n"]
-close $file
-puts "==== eco figures"
-puts [join $lines "\n"]
+# The incremental route takes the nets whose pins are touched after it
+# starts: one pin of each changed net is disconnected and connected again.
+# A net made by the repair is unknown to it and was left without a route,
+# so each new net is made again, with its pins, after the start.
+global_route -start_incremental
+set changed_nets {}
+foreach net $rerouted {
+    if {![dict exists $start_nets [$net getName]]} {
+        set name [$net getName]
+        set type [$net getSigType]
+        $net rename ${name}_repair
+        set remade [odb::dbNet_create $block $name]
+        $remade setSigType $type
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $remade
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $remade
+        }
+        odb::dbNet_destroy $net
+        continue
+    }
+    lappend changed_nets $net
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+destroy_wires $changed_nets
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
 
-# The repair must leave no slew, hold or setup miss behind
-set faults {}
-if {[dict get $routed pins_over]} {
-    lappend faults "[dict get $routed pins_over] data pins over $slew_limit ps"
+# Every port keeps a net
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL"} {
+        error "port [$bterm getName] lost its net"
+    }
 }
-if {[dict get $routed hold_ff] < 0} {
-    lappend faults "hold at FF [format %.1f [dict get $routed hold_ff]] ps"
-}
-if {[dict get $routed setup_ss] < 0} {
-    lappend faults "setup at SS [format %.1f [dict get $routed setup_ss]] ps"
-}
-if {[llength $faults]} {
-    file rename -force $out [file rootname $out]_failed.odb
-    error "ECO result misses: [join $faults {, }]"
-}
+
+write_db $base.groute.odb

@@ -1,22 +1,62 @@
 # ============================================================================
-# eco.mk : slew and hold ECO of the routed slice
+# slice_eco.mk : production ECO of the routed slice
 # ============================================================================
 
-# This file is read ahead of slice.mk, so targets spell out the slice's
-# folder and its SDC list is left for make to expand at run time.
-ECO_SLICE := build/trg_slice
+# The production stepping takes 10 ps of hold uncertainty and 120 ps of data
+# slew on the routed slice. The ECO revision has files of its own (7_eco.*)
+# beside the base revision's 6_final.*, which it leaves as they are.
 
-$(eval $(call openroad_stage,trg_slice,7_eco,flow/eco.tcl,$(ECO_SLICE)/6_final.odb,$$(SLICE_SDC) /opt/signoff/sdc.tcl))
+SLICE_ECO_SDC := $(SLICE_SDC) constraints/trg_slice_eco_common.sdc constraints/trg_slice_eco_flow.sdc
+SLICE_ECO_TCL := flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_figures.tcl \
+                 flow/open.tcl flow/checks.tcl flow/trg_slice.cfg.tcl flow/trg_slice_eco.cfg.tcl
 
-# The final stage's SPEF serves both corners, since the kit has one set of
-# extraction rules
-$(ECO_SLICE)/7_eco.odb: $(ECO_SLICE)/6_final.spef
-$(ECO_SLICE)/7_eco.odb: export SPEF_SS = $(ECO_SLICE)/6_final.spef
-$(ECO_SLICE)/7_eco.odb: export SPEF_FF = $(ECO_SLICE)/6_final.spef
+# ----------------------------------------------------------------------------
+# Repair, route and final files
+# ----------------------------------------------------------------------------
 
-# The stage writes the SPEF of its own layout beside the database
-$(ECO_SLICE)/7_eco.spef: $(ECO_SLICE)/7_eco.odb
+$(SLICE)/7_eco.inputs.sha: FORCE
+	@flow/stamp.sh $@ $(SLICE_ECO_TCL) $(FLOW_COMMON) $(SLICE_ECO_SDC) /opt/signoff/sdc.tcl -- NUM_THREADS=$(NUM_THREADS)
+
+# Three sessions: repair and incremental global route, detailed route (which
+# starts itself again on DRT-1231), then the files, extraction and report.
+# The final stage's SPEF serves every corner, since the kit has one set of
+# extraction rules.
+$(SLICE)/7_eco.odb: $(SLICE)/7_eco.inputs.sha $(SLICE)/6_final.odb $(SLICE)/6_final.spef | kit
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	CONFIG=flow/trg_slice_eco.cfg.tcl INPUT=$(SLICE)/6_final.odb SPEF=$(SLICE)/6_final.spef \
+	  OUT=$(SLICE)/7_eco.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports \
+	  $(TIME) -o $(SLICE)/logs/7_1_eco_repair.time \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl 2>&1 | tee $(SLICE)/logs/7_1_eco_repair.log
+	CONFIG=flow/trg_slice_eco.cfg.tcl ROUTE_INPUT=$(SLICE)/7_eco.groute.odb ROUTE_ATTEMPT=1 \
+	  OUT=$(SLICE)/7_eco.routed.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports \
+	  $(TIME) -o $(SLICE)/logs/7_2_eco_route.time \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco_route.tcl 2>&1 | tee $(SLICE)/logs/7_2_eco_route.log
+	CONFIG=flow/trg_slice_eco.cfg.tcl FINAL_INPUT=$(SLICE)/7_eco.routed.odb \
+	  OUT=$(SLICE)/7_eco.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports \
+	  $(TIME) -o $(SLICE)/logs/7_3_eco_final.time \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco_final.tcl 2>&1 | tee $(SLICE)/logs/7_3_eco_final.log
 	test -f $@
 
-slice-eco: $(ECO_SLICE)/7_eco.odb $(ECO_SLICE)/7_eco.spef
+$(SLICE)/7_eco.def $(SLICE)/7_eco.v $(SLICE)/7_eco.spef: $(SLICE)/7_eco.odb
+	test -f $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# As the base revision's, from the ECO's DEF
+$(SLICE)/7_eco.gds: $(SLICE)/7_eco.def $(SLICE)/klayout.lyt $(SLICE_GDS_CELLS)
+	GDS_ALLOW_EMPTY='fakeregfile.*' \
+	  $(TIME) -o $(SLICE)/logs/7_4_eco_gds.time \
+	  klayout -zz -rd design_name=trg_slice \
+	    -rd in_def=$(SLICE)/7_eco.def \
+	    -rd in_files="$(SLICE_GDS_CELLS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$(SLICE)/7_eco.tmp.gds \
+	    -rd tech_file=$(SLICE)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/7_4_eco_gds.log
+	mv $(SLICE)/7_eco.tmp.gds $@
+
+slice-eco: $(SLICE)/7_eco.odb $(SLICE)/7_eco.spef $(SLICE)/7_eco.gds
 .PHONY: slice-eco
