@@ -13,6 +13,36 @@ set report $::env(REPORT_DIR)/$::env(STAGE)
 set block  [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# A buffer at an output port gives the port's own name back to the port net.
+# Where a register has that name too, the SPEF reader takes the net's nodes
+# for the register's pins and drops its parasitics, so the net is renamed.
+# The final stage's name (evt_pos_port[25]) now belongs to the net ahead of
+# the new buffer, so the port net becomes evt_pos_port_eco[25].
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {[$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} {
+        continue
+    }
+    foreach suffix {_port _port_eco} {
+        set renamed [regsub {^(.*)\[(\d+)\]$} $name "\\1$suffix\[\\2\]"]
+        if {[$block findNet $renamed] eq "NULL"} {
+            $net rename $renamed
+            break
+        }
+    }
+    if {[$net getName] eq $name} {
+        error "no free name for the port net $name"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Layout files
 # ----------------------------------------------------------------------------
 
