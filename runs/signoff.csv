@@ -30,3 +30,19 @@ trg_slice,setup_slack_ns,0.034404
 trg_slice,synth_cells,28064
 trg_slice,timed_endpoints,13094
 trg_slice,wire_length_um,160876
+trg_slice_eco,bench_cycles,3002
+trg_slice_eco,bench_edges_per_cycle,8
+trg_slice_eco,bench_latency_cycles,13
+trg_slice_eco,cell_area_um2,4128.6
+trg_slice_eco,core_area_um2,8397.5
+trg_slice_eco,die_area_um2,8823.23
+trg_slice_eco,eco_changed_pct,1.92969
+trg_slice_eco,excepted_endpoints,0
+trg_slice_eco,exceptions,1
+trg_slice_eco,hold_slack_ns,0.005724
+trg_slice_eco,period_ns,0.941
+trg_slice_eco,power_mw,22.406
+trg_slice_eco,setup_slack_ns,0.03457
+trg_slice_eco,synth_cells,28064
+trg_slice_eco,timed_endpoints,13094
+trg_slice_eco,wire_length_um,163268

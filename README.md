@@ -60,7 +60,8 @@ measured it. The runs are described in `runs/runs.rst`.
 | Top cells of its own | 13,000 planned | 15,952 synthesized, 25,498 routed | T1, C5 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
-| Hold buffers after the ECO | under 8% of cell area | slice 3.19%, top 16.4%, before any ECO | C5, own check |
+| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | hold +5.9 ps at FF, no data net over 120 ps, 613 cells changed (1.92% of 31,972), setup +34.6 ps at SS | E1 |
+| Hold buffers after the ECO | under 8% of cell area | slice 3.91% after its ECO (3.19% before); top 16.4%, before any ECO | E1, C5, own check |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -75,10 +76,10 @@ for its third invocation), and run T9 is C3's second-round top taken
 through the third repair round with the scripts of commit b6b705f, then
 its final stage, GDS and a full sign-off. Run C5 is `make signoff` in a
 clean clone of commit 61ca37a, in one invocation. Runs T10 and T11 were made
-on the files of the commits that record them. No ECO has
-been run, and the production
-stepping's limits (10 ps hold uncertainty, 120 ps data slew) have not been
-applied. `flow/eco.tcl` is an untested outline of the ECO stage.
+on the files of the commits that record them. Run E1 is the slice's
+production ECO (10 ps hold uncertainty, 120 ps data slew, `make slice-eco`)
+on C5's routed slice, with the scripts of the commit that records it
+(`runs/e1_slice_eco.rst`). The top has had no ECO.
 
 ## Status
 
@@ -115,7 +116,8 @@ corner (94.8 ps at SS, at the end of a clock net from the north strip to
 the ingress strip across slice 1, where no repeater can stand), its
 hold-buffer share (16.4% of its cell area against 8% after the ECO), the
 slice's own clock-slew check at SS (91.0 ps at the two macro clock
-buffers), and the ECO with the production stepping's limits. The commits
+buffers), and the top's ECO with the production stepping's limits (the
+slice's is run E1, whose views for the top are not yet written). The commits
 after C5 address three of these. Run T10 (`runs/t10_top_clock_trunk.rst`)
 gives the ingress registers a tree of their own in the south strip and
 carries the sample clock to the north strip through three buffers, one
@@ -157,11 +159,12 @@ Make `build/` a link to a cache folder before a long run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, the four-state reset simulation, and the netlist-ordering script on its planted faults |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, the four-state reset simulation, the netlist-ordering script on its planted faults, and the comparison of the production limits with the base limits, on a planted fault too |
 | `make slice-final` | the slice to GDS (`build/trg_slice/6_final.*`) |
 | `make slice-views` | the slice's LEF, Liberty per corner, netlist and SPEF for the top |
 | `make top-place` | the top through placement with the slice's views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make slice-eco` | the production stepping's ECO of the routed slice (`build/trg_slice/7_eco.*`) and its report |
 | `make own-checks` | the project's own checks on what the build holds |
 | `make own-fails` | shows that each own check fails on its planted fault, and that the netlist ordering script stops on a bad netlist |
 
