@@ -224,11 +224,13 @@ set repeater_count 0
 proc new_clock_buffer {net loads x y} {
     incr ::repeater_count
     set name clkrep_$::repeater_count
+    # Pins one at a time: get_pins misses a register named with an escaped
+    # bracket (u_cross.event_pos\[89\]) when it comes in a list
     set pins {}
     foreach load $loads {
-        lappend pins [$load getName]
+        lappend pins [get_pins [$load getName]]
     }
-    insert_buffer -net [$net getName] -load_pins [get_pins $pins] -buffer_cell $::repeater_cell \
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::repeater_cell \
         -buffer_name $name -location [list $x $y]
     set buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
     [[$buffer findITerm Y] getNet] setSigType CLOCK
