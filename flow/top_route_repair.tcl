@@ -414,10 +414,12 @@ if {$repair_round <= 2} {
                 if {[[$inst getMaster] getName] in $::blocks} {
                     return 1
                 }
-                if {![string match BUF* [[$inst getMaster] getName]]} {
+                # The tree builder's dummy loads (clkload) drive nothing
+                set output [[$inst findITerm Y] getNet]
+                if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
                     continue
                 }
-                foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                foreach load [$output getITerms] {
                     if {[$load isInputSignal]} {
                         lappend next $load
                     }
@@ -461,10 +463,11 @@ if {$repair_round <= 2} {
             if {[$inst getName] eq "clkbuf_south_clk_smp"} {
                 return 1
             }
-            if {![string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
                 return 0
             }
-            set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
+            set loads [lmap load [$output getITerms] {
                 expr {[$load isInputSignal] ? $load : [continue]}
             }]
             if {[llength $loads] != 1} {
