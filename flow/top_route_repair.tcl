@@ -415,8 +415,11 @@ if {$repair_round <= 2} {
                     return 1
                 }
                 # The tree builder's dummy loads (clkload) drive nothing
+                if {![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
                 set output [[$inst findITerm Y] getNet]
-                if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
+                if {$output eq "NULL"} {
                     continue
                 }
                 foreach load [$output getITerms] {
@@ -463,8 +466,11 @@ if {$repair_round <= 2} {
             if {[$inst getName] eq "clkbuf_south_clk_smp"} {
                 return 1
             }
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                return 0
+            }
             set output [[$inst findITerm Y] getNet]
-            if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
+            if {$output eq "NULL"} {
                 return 0
             }
             set loads [lmap load [$output getITerms] {
