@@ -73,11 +73,24 @@ STAMP counts from that cycle.
 ==============
 
 Every budget below counts from the mean clock arrival at the block's
-registers, not from the clock port. The neighbouring block must add the
-block's insertion delay for each corner, given in the Saltarello-TRG
-Specification, section 10.1, to place its own launch and capture edges. The
+registers, not from the clock port. The neighbouring block must add that
+arrival for each corner to place its own launch and capture edges. The
 budget is the delay outside the block, and the block meets its paths in the
 rest of the period less 28 ps of setup uncertainty. Every minimum delay is 0.
+
+The table below gives the mean arrival measured on the routed top of run C5
+with the sign-off command's extraction (``make own-clock-reference``). The
+clock structure of run T12 moves it, and the figures will be measured again
+on the released layout.
+
+.. table:: Mean clock arrival at the top's registers, run C5
+
+   =========== ========= ========= =========
+   Clock       SS        TT        FF
+   =========== ========= ========= =========
+   ``clk_smp`` 394.4 ps  302.1 ps  249.3 ps
+   ``clk_reg`` 101.7 ps  74.9 ps   59.6 ps
+   =========== ========= ========= =========
 
 .. table:: Top-level port budgets
 

@@ -127,6 +127,15 @@ separation, and the scan shift simulation changes ``scan_en`` at it.
 The slice's own constraints take its ``scan_en`` port at the slice's input
 budget of 456 ps after the edge, with the same ten cycles to the next edge.
 
+2.4 Clock reference
+-------------------
+
+Every port budget of the block counts from the mean clock arrival at its
+registers. On the routed top of run C5 that arrival was 394.4 ps (SS),
+302.1 ps (TT) and 249.3 ps (FF) after the ``clk_smp`` port, and 101.7 ps,
+74.9 ps and 59.6 ps after the ``clk_reg`` port. The Saltarello-TRG
+Integration Notes give the budgets.
+
 3 Timing at the sample bus
 ==========================
 

@@ -16,23 +16,25 @@ top level `saltarello_trg`.
 
 ![The routed top level from one uninterrupted make signoff (run C5)](runs/pictures/saltarello_trg_c5_routed.png)
 
-The design is **not signed off**. One uninterrupted `make signoff` from a
-clean checkout of commit 61ca37a (run C5, `runs/c5_clean_signoff.rst`)
-took both levels to GDS, ran the sign-off command at each level and the
-project's own checks in 15,488 s at NUM_THREADS=8. The slice is signed off
-(`SIGNOFF PASS trg_slice`, 28 passed), with the same figures as in runs C3
-and C4 (setup +34.4 ps at SS, hold +11.9 ps at FF, drop 0.411%). The top,
-with its three repair rounds, ends `SIGNOFF FAIL` with 26 checks passing:
-setup -4.9 ps at SS on 1 endpoint, port skew 56.8 ps at SS and 50.2 ps at
-TT against 47.05 ps (32 of 585 port registers), and one data pin at
-161.4 ps against 160 ps, which the pending list did not yet hold; with
-that row added, the sign-off of C5's top reads `SIGNOFF OPEN`. The
-commits after 61ca37a give the top's ingress registers a clock tree of
-their own and carry the sample clock across the slices on a repeater in the
-centre channel (run T10), and drive the slice's macro clock pins from a
-stronger buffer (run T11). Both were judged at global route (T10 also after
-detailed routing) and are not yet in a `make signoff`. `signoff/pending`
-lists every open item with its figure.
+The design is **not signed off**. The last complete `make signoff` from a
+clean checkout is run C5 (commit 61ca37a, `runs/c5_clean_signoff.rst`,
+15,488 s at NUM_THREADS=8): the slice passed (`SIGNOFF PASS trg_slice`, 28
+passed) and the top failed with 26 checks passing (setup -4.9 ps at SS,
+port skew 56.8 ps at SS against 47.05 ps, one data pin at 161.4 ps). Run C6
+(commit 8c24341, `runs/c6_clean_signoff.rst`) signed the slice off again
+with its clock-slew fix of run T11 (worst clock pin 64.5 ps at SS, was
+91.0 ps), and stopped in the top's tree stage on two tree buffers over a
+slice. Run T12 (`runs/t12_top_hold_cause.rst`) counts the top's hold
+buffers by cause and rebuilds the top's clock structure around them:
+the ingress and event registers get trees balanced ahead of the slices,
+the record macros get their own clock buffers higher in the tree, and
+hold repair may use the kit's hold buffers. At global route on C6's
+placement T12 carries 1,630 hold buffers, 6.27% of the top's cell area,
+against 9.61% in T10 and 13.68% in C5 at the same stage. T12 has not been
+through sign-off. The slice's production ECO (run E1,
+`runs/e1_slice_eco.rst`) signs off (`SIGNOFF PASS trg_slice_eco`, 28
+passed) on C5's routed slice. `signoff/pending` lists every open item with
+its figure.
 
 ## Targets and results
 
@@ -49,7 +51,7 @@ measured it. The runs are described in `runs/runs.rst`.
 | Top hold | WNS >= 0 | +14.6 ps at FF, met at every corner; T9 +14.3 ps | C5, T9 |
 | Flat timing across the hierarchy | WNS >= 0 | setup -4.9 ps at SS, hold +3.0 ps at FF | C5, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
-| Clock slew at every clock pin | at most 80 ps | slice 91.0 ps at the macro clock buffers at SS; top 94.8 ps, 1 pin over at every corner | C5, own check |
+| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps at SS (C5 91.0 ps); top 94.8 ps, 1 pin over at every corner | C6, C5, own check |
 | Data slew, top | at most 160 ps | 161.4 ps, 1 pin over at SS; T9 no pin over | C5, T9 |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Slice die area | 8,540 to 8,980 um2 | 8,823 um2 | C6, sign-off goals |
@@ -113,26 +115,20 @@ hold +14.6 ps at FF; run T9 on C3's top: setup -30.4 to -8.1 ps, hold
 Open in C5: the top's last setup path (-4.9 ps), its port skew (56.8 ps at
 SS and 50.2 ps at TT, 32 of 585 port registers, worst an ingress register
 clocked late), one data pin at 161.4 ps, one clock pin over 80 ps at every
-corner (94.8 ps at SS, at the end of a clock net from the north strip to
-the ingress strip across slice 1, where no repeater can stand), its
-hold-buffer share (16.4% of its cell area against 8% after the ECO), the
-slice's own clock-slew check at SS (91.0 ps at the two macro clock
-buffers), and the top's ECO with the production stepping's limits (the
-slice's is run E1, whose views for the top are not yet written). The commits
-after C5 address three of these. Run T10 (`runs/t10_top_clock_trunk.rst`)
-gives the ingress registers a tree of their own in the south strip and
-carries the sample clock to the north strip through three buffers, one
-fixed on four rows kept at the middle of the centre channel; at global
-route no clock net crosses the slices (C4: 8) and hold at FF is -37.5 ps
-against C4's -105.7 ps, while setup is worse (-93.6 ps against -75.9 ps,
-most of it scan-enable paths to clock gates), and after detailed routing
-the trunk's pins read 27.3 and 24.2 ps. Run T11
-(`runs/t11_slice_macro_clock.rst`) drives each slice macro's clock pins
-from a BUFx12f, which lowers their estimated slew at the tree stage from
-70 to 52 ps. Neither has run through the repair rounds and sign-off.
-Repeaters ahead of the clock gates in the tree stage (run T8b) lengthened
-the top's global route by 16% and were not adopted
-(`runs/t7_t8_top_margin_and_tree.rst`).
+corner (94.8 ps at SS, on a clock net across slice 1), its hold-buffer
+share (16.4% of its cell area against 8% after the ECO), and the top's ECO
+with the production stepping's limits. The slice's clock slew closed in
+run C6 (64.5 ps at SS). Run T10 (`runs/t10_top_clock_trunk.rst`) gives the
+ingress registers a tree of their own and carries the sample clock across
+the centre channel on a fixed repeater, so that no clock net crosses the
+slices. Run T12 (`runs/t12_top_hold_cause.rst`) found that the hold buffers
+come from the ingress registers clocked after the input ports' reference,
+the record macros clocked after the registers that write them, and the
+repair margin on scan hops and slice outputs, and changes the tree stage
+accordingly. Its full top on C6's placement reached the repair rounds in
+this commit's runs; what it measured is in its record. Repeaters ahead of
+the clock gates in the tree stage (run T8b) lengthened the top's global
+route by 16% and were not adopted (`runs/t7_t8_top_margin_and_tree.rst`).
 
 `make signoff` from a clean checkout ran without a stop in run C5 (commit
 61ca37a, 15,488 s at NUM_THREADS=8, with trials sharing the machine). Its
@@ -142,7 +138,9 @@ Run C4 (commit 7888ce6, `runs/c4_clean_signoff.rst`) needed three
 invocations and two make-file fixes (28fc7e2, 97ed34d), and its status file
 counted the top's exit status, which is now its verdict line (bd75c85).
 Earlier attempts (C1, C2, C3) stopped in the top's tree stage, in its
-detailed route and in its second repair round.
+detailed route and in its second repair round, and the later run C6
+(commit 8c24341) in the top's tree stage after 5,738 s, with the slice
+signed off.
 
 Synthesis now gives one netlist for one RTL (`flow/canon_netlist.py`
 numbers the unnamed nets in a fixed order; five syntheses of the slice gave
