@@ -49,6 +49,8 @@ area without fill and taps.
    T10   top clock trunk, ingress     detailed route            -93.6     -3,969    -37.5    0        0     2,849
    T11   slice macro clock buffers    global route              +6.5      0         +15.0    0        n/a   n/a
    E1    slice production ECO         ECO to GDS, sign-off      +34.6     0         +5.7     n/a      0     4,129
+   C6    make signoff, clean clone    top tree stage, stopped   +31.5     0         +11.9    0        0     4,082
+   T12   top hold buffers by cause    global route              -65.6     -852      -26.2    0        0     2,641
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -72,7 +74,9 @@ third repair round (T9a was stopped in its route).
 C5's and C5t's are the sign-off command's, run inside its ``make
 signoff``. T10's and T11's are their global route stages' final reports,
 from C4's netlist and slice views (T10) and C4's placed slice (T11); T10's
-DRC count is its detailed route's. E1's are the sign-off command's on the
+DRC count is its detailed route's. C6's are its slice's sign-off. T12's
+are the final report of its second global-route stage on C6's placement and
+slice views (area of the top's own cells; DRC is its detailed route's). E1's are the sign-off command's on the
 ECO revision of C5's slice, with the production constraints (hold at FF
 with 10 ps of uncertainty). T8, T8b and T8c give the first report of the top's global
 route stage, before its repair, on T5's placement; T8 was stopped there.
@@ -96,6 +100,8 @@ route stage, before its repair, on T5's placement; T8 was stopped there.
 * C5 and C5t: c5_clean_signoff.rst
 * T10: t10_top_clock_trunk.rst
 * T11: t11_slice_macro_clock.rst
+* C6: c6_clean_signoff.rst
+* T12: t12_top_hold_cause.rst
 * E1: e1_slice_eco.rst
 * F1: f1_bench_mutants.rst
 
