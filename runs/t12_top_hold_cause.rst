@@ -175,3 +175,47 @@ gates had joined at the global route stage, to a trigger register clocked at
 303 ps: the event tree is balanced against the slices, not against the
 registers that it feeds, whose leaves spread from 300 to 450 ps. The gate
 balance of the route stage now keeps off the ingress and event trees.
+
+5 Sign-off of the full top
+==========================
+
+The sign-off command ran on T12's top (``signoff run -j 10``) with the
+pending file of commit 61fcefc, and the own checks of the top ran beside it.
+The command's lines that did not pass:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row saltarello_trg:electrical: remove the row
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.01563 ns (at least 0), u_top_regs.trg_a_select[0]/QN to u_cross.u_sequence.near[55]/D; 7 of 5595 endpoints miss, by 0.05425 ns in all
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row saltarello_trg:clocks: remove the row
+   FAIL  lvs          6 of 7 items passed
+         fail wells: 1 n-wells reach no tap (fill every row): 153.954,77.0175 um
+
+The port skew and the data slew, which C5 missed, pass, and their pending
+rows are removed. Hold passes at every corner. Setup misses by 15.6 ps at
+SS on 7 endpoints. The LVS miss is new: the four rows that the floorplan
+keeps at the middle of the centre channel for the trunk's repeater (run T10)
+hold the repeater and fill but no tap cell. C5 had no such slot. The
+floorplan must place a tap there, which has not been done.
+
+The own checks on T12's top:
+
+.. table:: Own checks of T12's top
+
+   ============================== ======================================================
+   Check                          Result
+   ============================== ======================================================
+   Scan shift, capture and shift  PASS, 20 chains, scan_en changed 9.41 ns before the edge
+   Clock slew                     FAIL, clkrep_39207/A at 95.7 ps (SS), 91.7 (TT), 91.3 (FF)
+   Flat timing, SS func           FAIL, setup -15.6 ps (the top's own path)
+   Flat timing, SS shift, TT      PASS, hold +24.5 ps (SS shift), +14.8 ps (TT func)
+   ============================== ======================================================
+
+The census of T12's final database at FF gives 936 buffers on scan hops,
+510 on the ingress inputs (one each), 201 on slice outputs, 82 on the
+record macros and 119 elsewhere. The scan hops and the ingress inputs need
+less than zero at their median, so most of what is left serves the repair
+margin of 15 ps.

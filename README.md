@@ -14,6 +14,8 @@ top level `saltarello_trg`.
 
 ![The routed channel slice (run C3, rebuilt from a clean checkout)](runs/pictures/trg_slice_routed.png)
 
+![The routed top level of run T12, with its clock trunk in the centre channel](runs/pictures/saltarello_trg_t12_routed.png)
+
 ![The routed top level from one uninterrupted make signoff (run C5)](runs/pictures/saltarello_trg_c5_routed.png)
 
 The design is **not signed off**. The last complete `make signoff` from a
@@ -30,8 +32,12 @@ the ingress and event registers get trees balanced ahead of the slices,
 the record macros get their own clock buffers higher in the tree, and
 hold repair may use the kit's hold buffers. At global route on C6's
 placement T12 carries 1,630 hold buffers, 6.27% of the top's cell area,
-against 9.61% in T10 and 13.68% in C5 at the same stage. T12 has not been
-through sign-off. The slice's production ECO (run E1,
+against 9.61% in T10 and 13.68% in C5 at the same stage. T12's full top, run on C6's
+placement and slice from its tree stage (not a `make signoff`), passes the
+sign-off's port skew and data slew, which C5 missed, and misses setup by
+15.6 ps at SS (7 endpoints), LVS on one n-well without a tap in the centre
+channel's repeater slot, and the own clock-slew check on one repeater input
+(95.7 ps). The slice's production ECO (run E1,
 `runs/e1_slice_eco.rst`) signs off (`SIGNOFF PASS trg_slice_eco`, 28
 passed) on C5's routed slice. `signoff/pending` lists every open item with
 its figure.
@@ -47,24 +53,25 @@ measured it. The runs are described in `runs/runs.rst`.
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
 | Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (extracted); C5 +34.4 ps | C6, C5 |
 | Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (extracted) | C6, C5 |
-| Top setup at SS | WNS >= 0 | -4.9 ps (extracted, 1 endpoint); T9 -8.1 ps | C5, T9 |
-| Top hold | WNS >= 0 | +14.6 ps at FF, met at every corner; T9 +14.3 ps | C5, T9 |
-| Flat timing across the hierarchy | WNS >= 0 | setup -4.9 ps at SS, hold +3.0 ps at FF | C5, own check |
+| Top setup at SS | WNS >= 0 | -15.6 ps (extracted, 7 endpoints, -54.3 ps in all); C5 -4.9 ps (1 endpoint) | T12, C5 |
+| Top hold | WNS >= 0 | met at every corner (flow extraction +9.9 ps at FF); C5 +14.6 ps at FF | T12, C5 |
+| Flat timing across the hierarchy | WNS >= 0 | setup -15.6 ps at SS func (the top's path); C5 setup -4.9 ps, hold +3.0 ps at FF | T12, C5, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
-| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps at SS (C5 91.0 ps); top 94.8 ps, 1 pin over at every corner | C6, C5, own check |
-| Data slew, top | at most 160 ps | 161.4 ps, 1 pin over at SS; T9 no pin over | C5, T9 |
+| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps at SS (C5 91.0 ps); top 95.7 ps at SS on one repeater input, 1 pin over at every corner (C5 94.8 ps) | C6, T12, own check |
+| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps, 1 pin over | T12, C5 |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Slice die area | 8,540 to 8,980 um2 | 8,823 um2 | C6, sign-off goals |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.403%, VSS 0.411% (C3); VSS 0.585% in the rebuild C2 | C3, C2 |
 | Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | C5, T9 |
+| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check); C5 56.8 ps at SS | T12, C5 |
 | Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C6 |
 | Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 25,498 routed | T1, C5 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
 | Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | hold +5.9 ps at FF, no data net over 120 ps, 613 cells changed (1.92% of 31,972), setup +34.6 ps at SS | E1 |
-| Hold buffers after the ECO | under 8% of cell area | slice 3.91% after its ECO (3.19% before); top 16.4%, before any ECO | E1, C5, own check |
+| Hold buffers after the ECO | under 8% of cell area | slice 3.91% after its ECO (3.19% before); top 6.98% before any ECO (C5 16.4%) | E1, T12, C5, own check |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
