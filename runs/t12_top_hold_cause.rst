@@ -194,6 +194,23 @@ The command's lines that did not pass:
    FAIL  lvs          6 of 7 items passed
          fail wells: 1 n-wells reach no tap (fill every row): 153.954,77.0175 um
 
+The verdict line and the two further failures:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+         fail trg_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 18 items passed
+         fail cell_area_um2: 2689.5, recorded as 3008 (within 60.2)
+         fail power_mw: 17.708, recorded as 108 (within 2.16)
+   SIGNOFF FAIL saltarello_trg (not signed off): 23 passed; failed: lvs, clocks, electrical, levels, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The levels failure comes from the trial's build folder, which holds C6's
+slice without the slice's own sign-off run, and the record failure from
+``signoff.csv``, which holds C5's figures. The power figure fell from
+108 mW (C5) to 17.7 mW, which has not been explained. DRC passed, and
+sign-off reads hold at +12.1 ps.
+
 The port skew and the data slew, which C5 missed, pass, and their pending
 rows are removed. Hold passes at every corner. Setup misses by 15.6 ps at
 SS on 7 endpoints. The LVS miss is new: the four rows that the floorplan
@@ -211,7 +228,8 @@ The own checks on T12's top:
    Scan shift, capture and shift  PASS, 20 chains, scan_en changed 9.41 ns before the edge
    Clock slew                     FAIL, clkrep_39207/A at 95.7 ps (SS), 91.7 (TT), 91.3 (FF)
    Flat timing, SS func           FAIL, setup -15.6 ps (the top's own path)
-   Flat timing, SS shift, TT      PASS, hold +24.5 ps (SS shift), +14.8 ps (TT func)
+   Flat timing, other five runs   PASS, hold +24.5 (SS shift), +14.8 (TT func), +17.7 (TT
+                                  shift), +6.3 (FF func), +14.2 ps (FF shift)
    ============================== ======================================================
 
 The census of T12's final database at FF gives 936 buffers on scan hops,
@@ -219,3 +237,8 @@ The census of T12's final database at FF gives 936 buffers on scan hops,
 record macros and 119 elsewhere. The scan hops and the ingress inputs need
 less than zero at their median, so most of what is left serves the repair
 margin of 15 ps.
+
+The mean clock arrival at T12's registers (``make own-clock-reference``, on
+the flow's extraction) is 362.0, 275.9 and 226.4 ps for ``clk_smp`` and
+101.4, 74.7 and 59.4 ps for ``clk_reg`` at SS, TT and FF, against C5's
+394.4, 302.1 and 249.3 ps for ``clk_smp``.
