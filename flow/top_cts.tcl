@@ -435,15 +435,15 @@ $channel_net setSigType CLOCK
 [$north_buffer findITerm A] connect $channel_net
 set row_box [$row getBBox]
 set width [[$channel_buffer getMaster] getWidth]
-set x ""
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMin] == [$row_box yMin] && [$box xMax] <= $port_dbu && [$box xMax] >= $port_dbu - $width} {
-        set x [$box xMax]
-    }
-}
-if {$x eq ""} {
+# The slot lies between the two tap cells that the floorplan placed
+set left_tap [$block findInst TAP_trunk_slot_left]
+set right_tap [$block findInst TAP_trunk_slot_right]
+if {$left_tap eq "NULL" || $right_tap eq "NULL"} {
     error "clock: no slot for the trunk repeater in the centre channel"
+}
+set x [[$left_tap getBBox] xMax]
+if {[[$left_tap getBBox] yMin] != [$row_box yMin] || [[$right_tap getBBox] xMin] - $x != $width} {
+    error "clock: the slot between the channel's tap cells does not fit the trunk repeater"
 }
 $channel_buffer setOrient [$row getOrient]
 $channel_buffer setLocation $x [$row_box yMin]

@@ -192,8 +192,10 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed_rows channel rows and $removed_taps taps removed"
 # The blockage leaves out the rows' end caps, since a cell under a blockage
-# fails the placement check, and a slot of exactly the repeater's width in
-# the second row, at the channel's centre under the clock port
+# fails the placement check, and a slot in the second row, at the channel's
+# centre under the clock port, of the repeater's width between two tap
+# cells: the rows under the blockage get no fill, so the repeater's n-well
+# would reach no tap (run T12, LVS)
 set db [ord::get_db]
 set trunk_rows_found {}
 foreach row [$block getRows] {
@@ -213,8 +215,15 @@ foreach entry $trunk_rows_found {
     if {$row eq [lindex $trunk_rows_found 1 1]} {
         set site_width [[$row getSite] getWidth]
         set slot_x0 [expr {[$box xMin] + (($centre_dbu - $slot_width / 2 - [$box xMin]) / $site_width) * $site_width}]
-        odb::dbBlockage_create $block $x0 [$box yMin] $slot_x0 [$box yMax]
-        odb::dbBlockage_create $block [expr {$slot_x0 + $slot_width}] [$box yMin] $x1 [$box yMax]
+        set slot_x1 [expr {$slot_x0 + $slot_width}]
+        foreach {side tap_x} [list left [expr {$slot_x0 - $cap_width}] right $slot_x1] {
+            set tap [odb::dbInst_create $block [$db findMaster $tap_cell] TAP_trunk_slot_$side]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $tap_x [$box yMin]
+            $tap setPlacementStatus FIRM
+        }
+        odb::dbBlockage_create $block $x0 [$box yMin] [expr {$slot_x0 - $cap_width}] [$box yMax]
+        odb::dbBlockage_create $block [expr {$slot_x1 + $cap_width}] [$box yMin] $x1 [$box yMax]
     } else {
         odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
     }

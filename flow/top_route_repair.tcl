@@ -186,8 +186,23 @@ proc path_point {path distance} {
     return [list [expr {$xc + ($x1 - $xc) * $fraction}] [expr {$yc + ($y1 - $yc) * $fraction}]]
 }
 
+# The nearest clear point within a few microns across the path: a path
+# along a slice's edge lies inside its halo all the way, and in run T12 a
+# repeater found no point on it, which left 77 um of the north trunk's net
+# to one BUFx12f and its far load at 95.7 ps at SS
+proc clear_point {x y} {
+    for {set step 0.5} {$step <= 6.0} {set step [expr {$step + 0.5}]} {
+        foreach {dx dy} [list 0 $step 0 -$step $step 0 -$step 0] {
+            if {![blocked [expr {$x + $dx}] [expr {$y + $dy}]]} {
+                return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+            }
+        }
+    }
+    return ""
+}
+
 # The L with fewer points over a slice or macro, and each blocked point
-# moved along the path to the nearest clear one
+# moved along the path to the nearest clear one, or else across the path
 proc repeater_points {x0 y0 x1 y1 count span} {
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set best ""
@@ -213,8 +228,13 @@ proc repeater_points {x0 y0 x1 y1 count span} {
                 }
             }
         }
+        if {$found eq ""} {
+            set found [clear_point {*}[path_point $best $target]]
+        }
         if {$found ne ""} {
             lappend points $found
+        } else {
+            puts [format "clock: no clear point for a repeater at %.1f um along %s" $target $best]
         }
     }
     return $points
