@@ -312,6 +312,12 @@ own-targets-fails:
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(OWN_FAULTS)/targets_top.txt 2>&1
 	grep -q "^slice channels .*FAIL" $(OWN_FAULTS)/targets_top.txt
 	grep -q "^pin sides .*FAIL" $(OWN_FAULTS)/targets_top.txt
+	! LEVEL=saltarello_trg INPUT=$(TOP_LATEST) ECO_REPORT=tests/cases/eco_near_hold_many.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(OWN_FAULTS)/targets_room.txt 2>&1
+	grep -q "^hold buffer area .*FAIL.* 50000 endpoints under +5 ps" $(OWN_FAULTS)/targets_room.txt
+	! LEVEL=saltarello_trg INPUT=$(TOP_LATEST) ECO_REPORT=tests/cases/eco_near_hold_unparsed.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl > $(OWN_FAULTS)/targets_unparsed.txt 2>&1
+	grep -q "^hold buffer area .*FAIL.*no count of near hold endpoints" $(OWN_FAULTS)/targets_unparsed.txt
 	! scripts/check_latency.sh tests/cases/own_latency_long.log $(LATENCY_LIMIT) > $(OWN_FAULTS)/latency.txt
 	grep -q "latency FAIL 16 cycles" $(OWN_FAULTS)/latency.txt
 	! scripts/check_latency.sh $(OWN_FAULTS)/no_such.log $(LATENCY_LIMIT)

@@ -78,7 +78,7 @@ utl::redirectFileEnd
 # ----------------------------------------------------------------------------
 
 # Data nets over 120 ps of slew at the slow corner and hold endpoints under
-# +5 ps at the fast corner, against 3% of the cells
+# +5 ps at the fast and the slow corner, against 3% of the cells
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -103,17 +103,24 @@ foreach pin [get_pins -hierarchical -filter "direction == input"] {
 }
 set slow_nets [dict size $slow_nets]
 
-set near_hold 0
-utl::redirectStringBegin
-report_checks -scenes ff -path_delay min -slack_max 5 -group_path_count 100000 \
-    -endpoint_path_count 1 -format end
-set text [utl::redirectStringEnd]
-foreach line [split $text "\n"] {
-    if {[regexp {\((MET|VIOLATED)\)\s*$} $line]} {
-        incr near_hold
+# Endpoints under +5 ps of hold slack at one corner, by name
+proc near_hold_endpoints {scene} {
+    utl::redirectStringBegin
+    report_checks -scenes $scene -path_delay min -slack_max 5 -group_path_count 100000 \
+        -endpoint_path_count 1 -format end
+    set text [utl::redirectStringEnd]
+    set names {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s.*\((MET|VIOLATED)\)\s*$} $line -> name]} {
+            dict set names $name 1
+        }
     }
+    return $names
 }
-
+set near_ff [near_hold_endpoints ff]
+set near_ss [near_hold_endpoints ss]
+set near_hold [dict size $near_ff]
+set near_union [dict size [dict merge $near_ff $near_ss]]
 set allowance [expr {int(0.03 * $cells)}]
 set file [open $report.eco.rpt w]
 puts $file [format "%-44s %8s" Figure Value]
@@ -122,6 +129,8 @@ puts $file [format "%-44s %8d" "Cells, fill and taps aside" $cells]
 puts $file [format "%-44s %8d" "ECO allowance, 3% of the cells" $allowance]
 puts $file [format "%-44s %8d" "Data nets over 120 ps slew at SS" $slow_nets]
 puts $file [format "%-44s %8d" "Hold endpoints under +5 ps at FF" $near_hold]
+puts $file [format "%-44s %8d" "Hold endpoints under +5 ps at SS" [dict size $near_ss]]
+puts $file [format "%-44s %8d" "Hold endpoints under +5 ps at FF or SS" $near_union]
 close $file
 puts "final: $cells cells, $slow_nets slow nets, $near_hold hold endpoints under +5 ps, allowance $allowance"
 

@@ -117,8 +117,45 @@ result "SLVT share" [expr {$slvt_pct <= $slvt_limit_pct}] \
 
 set hold_pct [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
 set hold_detail [format "%d buffers, %.2f um2 of %.2f um2, %.2f%%" $hold_count $hold_area $cell_area $hold_pct]
-if {$hold_limit_pct eq ""} {
-    result "hold buffer area" info "$hold_detail, no limit before the ECO"
+# On a final base layout the share must leave room under 8% for the ECO's
+# own hold buffers, one for each endpoint under +5 ps of hold slack at FF
+# or SS (the final stage's ECO report), each of the mean area of the hold
+# buffers in place; the top must besides stay at or under 6%, or leave
+# that room
+set hold_room_pct 8.0
+set hold_base_pct [expr {$level eq "saltarello_trg" ? 6.0 : ""}]
+set eco_report [file join [file dirname $input] reports 6_final.eco.rpt]
+set final_layout [expr {[file tail $input] eq "6_final.odb"}]
+if {[info exists ::env(ECO_REPORT)] && $::env(ECO_REPORT) ne ""} {
+    set eco_report $::env(ECO_REPORT)
+    set final_layout 1
+}
+if {$hold_limit_pct eq "" && !$final_layout} {
+    result "hold buffer area" info "$hold_detail, no limit before the final layout"
+} elseif {$hold_limit_pct eq ""} {
+    set near ""
+    if {[file exists $eco_report]} {
+        set channel [open $eco_report]
+        foreach line [split [read $channel] "\n"] {
+            regexp {^Hold endpoints under \+5 ps at FF or SS\s+(\d+)\s*$} $line -> near
+        }
+        close $channel
+    }
+    if {$near eq ""} {
+        result "hold buffer area" 0 "$hold_detail; no count of near hold endpoints in $eco_report"
+    } else {
+        set unit [expr {$hold_count ? $hold_area / $hold_count : 0.0}]
+        if {$unit == 0.0} {
+            set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+            set unit [expr {[microns [$hold_master getWidth]] * [microns [$hold_master getHeight]]}]
+        }
+        set room_pct [expr {$cell_area > 0 ? 100.0 * $near * $unit / $cell_area : 0.0}]
+        set with_room [expr {$hold_pct + $room_pct}]
+        set pass [expr {$with_room < $hold_room_pct || ($hold_base_pct ne "" && $hold_pct <= $hold_base_pct)}]
+        set goal [expr {$hold_base_pct eq "" ? "" : "at most $hold_base_pct% or "}]
+        result "hold buffer area" $pass [format "%s; %d endpoints under +5 ps at FF or SS take %.2f%% more, %.2f%% in all; limit %sunder %.0f%% with the ECO's" \
+            $hold_detail $near $room_pct $with_room $goal $hold_room_pct]
+    }
 } else {
     result "hold buffer area" [expr {$hold_pct < $hold_limit_pct}] "$hold_detail, limit $hold_limit_pct%"
 }
