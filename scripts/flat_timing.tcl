@@ -73,6 +73,18 @@ puts "[llength $missing] drivers without parasitics, [llength $partial] partly w
 puts [format "%-8s %12s %12s" Check "WNS (ps)" "TNS (ps)"]
 puts [format "%-8s %12.1f %12.1f" setup $setup $setup_tns]
 puts [format "%-8s %12.1f %12.1f" hold $hold $hold_tns]
+
+# Endpoints that a production hold uncertainty of 10 ps would reach
+sta::redirect_string_begin
+report_checks -path_delay min -slack_max 5 -group_path_count 100000 -endpoint_path_count 1 -format end
+set near_text [sta::redirect_string_end]
+set near_hold {}
+foreach line [split $near_text "\n"] {
+    if {[regexp {^\s*(\S+)\s.*\((MET|VIOLATED)\)\s*$} $line -> name]} {
+        dict set near_hold $name 1
+    }
+}
+puts "[dict size $near_hold] hold endpoints under +5 ps"
 puts ""
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
