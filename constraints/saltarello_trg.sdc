@@ -40,7 +40,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_max_transition 160 [current_design]
 set_max_transition -clock_path 80 [all_clocks]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the driver out, because write_timing_model would
+# count the clock port's driver into every arc
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------
