@@ -355,11 +355,32 @@ own-clock-reference-fails: | kit
 	  > $(OWN_FAULTS)/clock_reference_missing.txt 2>&1
 	grep -q "clock_reference: FAIL, no file" $(OWN_FAULTS)/clock_reference_missing.txt
 
+# The planted folder is a copy of the base hand-off with a missing abstract,
+# an empty SPEF, a slow view in the fast view's place, an SDC that needs the
+# sign-off procedures, one that names a missing port and a filler in a
+# netlist
+own-handoff-fails: | kit
+	rm -rf $(OWN_FAULTS)/handoff
+	mkdir -p $(OWN_FAULTS)/handoff
+	cp -al build/handoff/trg_slice build/handoff/saltarello_trg $(OWN_FAULTS)/handoff/
+	tests/cases/handoff_faults.sh $(OWN_FAULTS)/handoff
+	! scripts/check_handoff.sh $(OWN_FAULTS)/handoff $(OWN_FAULTS)/handoff_check $(HANDOFF_JOBS) \
+	  > $(OWN_FAULTS)/handoff.txt
+	grep " FAIL" $(OWN_FAULTS)/handoff.txt
+	grep -q "^check_handoff: saltarello_trg file saltarello_trg.lef FAIL, missing" $(OWN_FAULTS)/handoff.txt
+	grep -q "^check_handoff: trg_slice file trg_slice_tt.spef FAIL, empty" $(OWN_FAULTS)/handoff.txt
+	grep -q "^check_handoff: trg_slice liberty ff FAIL, library named trg_slice_ss" $(OWN_FAULTS)/handoff.txt
+	grep -q "^check_handoff: saltarello_trg sdc func tt FAIL, names /opt/signoff.*sources /opt/signoff/sdc.tcl" \
+	  $(OWN_FAULTS)/handoff.txt
+	grep -q "^check_handoff: trg_slice sdc shift ss FAIL, .*port 'smp_ready' not found" $(OWN_FAULTS)/handoff.txt
+	grep -q "^check_handoff: saltarello_trg netlist FAIL, 1 tap or fill cells" $(OWN_FAULTS)/handoff.txt
+	grep -q "^check_handoff: FAIL, 6 of 50 items" $(OWN_FAULTS)/handoff.txt
+
 own-fails:
 	$(MAKE) --no-print-directory own-xprop-fails own-scan-fails own-clock-slew-fails \
 	  own-flat-timing-fails own-targets-fails own-canon-fails own-clock-reference-fails \
-	  own-eco-limits-fails
+	  own-eco-limits-fails own-handoff-fails
 	@echo "own-fails: every planted fault failed its check"
 
 .PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-canon-fails
-.PHONY: own-clock-reference-fails own-fails own-eco-limits own-eco-limits-fails
+.PHONY: own-clock-reference-fails own-fails own-eco-limits own-eco-limits-fails own-handoff-fails
