@@ -43,7 +43,8 @@ The Liberty views are to be written one corner at a time from the routed
 database with extracted parasitics, so that each view carries its own
 corner's clock to output times. The flow SDC
 ``constraints/saltarello_trg_flow.sdc`` leaves ``scan_en`` free and serves the
-block's own flow only.
+block's own flow only. Section 8 gives the folder in which ``make handoff``
+writes these views, with a stand-alone SDC for each mode and corner.
 
 3 Clocks and resets
 ===================
@@ -174,15 +175,86 @@ that separation, so a tester or test controller must keep it.
 level with the slices' scan inputs, and ``scan_in[19:16]`` and ``scan_out``
 lie level with the north strip, where the slices' chains end.
 
-8 Not yet delivered
+8 Hand-off folder
+=================
+
+``make handoff`` writes the views of both levels from their final routed
+databases into ``build/handoff/``, one folder for each level, and
+``make handoff-check`` verifies them. The production stepping's revision is
+written by ``make handoff HANDOFF_REVISION=eco`` from the ECO files
+(``7_eco.*``) into ``build/handoff/eco/``, and the target stops with a message
+while those files are missing. The folder of each level, ``trg_slice`` or
+``saltarello_trg`` (``LEVEL`` below), holds the files in the table below.
+
+.. table:: Hand-off files of one level
+
+   ========================== ===================================================
+   File                       Contents
+   ========================== ===================================================
+   ``LEVEL.gds``              copy of the level's final GDS
+   ``LEVEL.lef``              abstract with its occupied layers blocked
+   ``LEVEL.v``                netlist without tap, decap and filler cells
+   ``LEVEL_CORNER.lib``       timing model for ``ss``, ``tt`` or ``ff``
+   ``LEVEL_CORNER.spef``      parasitics under the corner's name
+   ``LEVEL_MODE_CORNER.sdc``  constraints of ``func`` or ``shift`` at one corner
+   ========================== ===================================================
+
+Each timing model is written in an OpenROAD session that holds only its
+corner's libraries and the level's SPEF. With several corners loaded, the fast
+model would take the slow corner's clock to output times, which hides hold
+misses at the next level. The models are timed with the functional SDC less
+its port drivers and with ``scan_en`` free, so that they keep the scan ports'
+arcs (``constraints/trg_slice_views.sdc`` and
+``constraints/saltarello_trg_views.sdc``). A driver is left out because
+``write_timing_model`` counts the clock port's driving cell into every arc.
+The top's models time the slices with the slice models of the same folder.
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction.
+
+The mode SDCs in ``constraints/`` place every port budget against the
+register nearest the mean clock arrival, which the sign-off command finds on
+the layout. The hand-off SDC carries that register's arrival at its corner as
+numbers instead, the late arrival for maximum delays and the early arrival for
+minimum delays, so it reads in any timer without the sign-off command. Each is
+written from the mode SDC on the routed layout and is kept only if it gives
+every port's setup and hold slack within 0.01 ps of the mode SDC at its
+corner.
+
+The table below gives the reference arrivals of the folder written from the
+routed top of run T12 and the routed slice of run C6, with the flow's
+extraction. Each entry is the early and the late arrival at the reference
+register, with the mean over all registers in parentheses, in ps.
+
+.. table:: Reference arrivals, runs T12 (top) and C6 (slice)
+
+   ========= =========== ===== ====================== ====================== ======================
+   Level     Clock       Mode  SS                     TT                     FF
+   ========= =========== ===== ====================== ====================== ======================
+   top       ``clk_smp`` func  335.7 to 388.4 (362.0) 256.5 to 295.3 (275.9) 210.9 to 241.9 (226.4)
+   top       ``clk_smp`` shift 332.4 to 384.0 (358.3) 253.3 to 291.8 (272.6) 208.1 to 238.7 (223.3)
+   top       ``clk_reg`` func  93.5 to 113.8 (101.4)  69.2 to 83.1 (74.7)    55.3 to 65.6 (59.4)
+   top       ``clk_reg`` shift 68.1 to 80.9 (74.2)    51.1 to 60.3 (55.7)    41.3 to 48.4 (44.9)
+   slice     ``clk_smp`` func  235.5 to 277.3 (256.4) 175.1 to 204.8 (189.9) 141.8 to 163.3 (152.5)
+   slice     ``clk_smp`` shift 234.5 to 271.6 (253.1) 174.6 to 201.7 (188.2) 140.7 to 161.9 (151.3)
+   ========= =========== ===== ====================== ====================== ======================
+
+The functional means of the top agree within 0.1 ps with
+``make own-clock-reference`` on the same layout. Early and late arrivals lie
+7 to 12% either side of the mean under the clock path derates, which is why
+the hand-off SDC carries both arrivals and not the mean. In shift mode
+``scan_en`` holds the test enable of every clock gate at 1. The timer then
+passes no edge through the gates, and the registers behind them leave the
+mean (``clk_reg`` keeps 10 of its 89 registers in run T12).
+
+9 Not yet delivered
 ===================
 
 The block has been synthesized and placed at both levels. Clock trees,
 routing and sign-off are in progress, so the following are not yet
 delivered:
 
-- GDS, LEF abstract, Liberty, netlist and SPEF of the routed block, and the
-  make target that writes them
+- the hand-off folder of a layout that signs off (run T12's folder is
+  written, but its top does not sign off yet)
 - the insertion delay for each corner (Saltarello-TRG Specification,
   section 10.1)
 - the measured static drop at the feed points

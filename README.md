@@ -171,6 +171,8 @@ Make `build/` a link to a cache folder before a long run.
 | `make top-place` | the top through placement with the slice's views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 | `make slice-eco` | the production stepping's ECO of the routed slice (`build/trg_slice/7_eco.*`) and its report |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and a stand-alone SDC per mode and corner of both routed levels (`build/handoff/`; `HANDOFF_REVISION=eco` for the ECO files) |
+| `make handoff-check` | fails the hand-off folder on a missing or empty file, a Liberty view not named for its corner, or an SDC that does not read on its own |
 | `make own-checks` | the project's own checks on what the build holds |
 | `make own-fails` | shows that each own check fails on its planted fault, and that the netlist ordering script stops on a bad netlist |
 
