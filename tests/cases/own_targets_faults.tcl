@@ -11,6 +11,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^(.*_ASAP7_75t)_[LR]$} $name -> stem] && [incr index] % 3 == 0} {
         set slvt [$db findMaster ${stem}_SL]
         if {$slvt ne "NULL"} {
+            $inst setDoNotTouch 0
             $inst swapMaster $slvt
         }
     }
