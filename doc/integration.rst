@@ -43,7 +43,7 @@ The Liberty views are to be written one corner at a time from the routed
 database with extracted parasitics, so that each view carries its own
 corner's clock to output times. The flow SDC
 ``constraints/saltarello_trg_flow.sdc`` leaves ``scan_en`` free and serves the
-block's own flow only. Section 8 gives the folder in which ``make handoff``
+block's own flow only. Section 10 gives the folder in which ``make handoff``
 writes these views, with a stand-alone SDC for each mode and corner.
 
 3 Clocks and resets
@@ -139,6 +139,12 @@ counts from those points, so the drop of the chip's grid ahead of them is
 outside the block's budget. The drop is computed with 2 mW for each
 ``fakeregfile_128x64`` macro and 3 mW for each ``fakeram_256x64`` macro.
 
+The 3% of each rail is shared between the levels, since their drops add.
+Each slice may take 0.5% from its supply pins to its cells, and the top 2.5%
+from the feed points to the slice pins and to its own cells (Saltarello-TRG
+Specification, section 9.2). A chip grid that feeds the M9 straps elsewhere
+must be judged again against the top's share.
+
 7 Scan and test mode
 ====================
 
@@ -175,8 +181,48 @@ that separation, so a tester or test controller must keep it.
 level with the slices' scan inputs, and ``scan_in[19:16]`` and ``scan_out``
 lie level with the north strip, where the slices' chains end.
 
-8 Hand-off folder
-=================
+8 Record buffer
+===============
+
+The record buffer holds up to 512 trigger records for software, besides the
+record stream on ``trg_rec_valid`` and ``trg_rec_data``. Each record is read
+over the register port as two words, REC_LO and then REC_HI, and the read of
+REC_HI removes it. A read of an empty buffer returns 0 and removes nothing,
+and a REC_HI read that follows no REC_LO read returns the last captured word
+again. The full rules are in the Saltarello-TRG Interface, section 6.4. A
+record that arrives while the buffer is full is not stored but still leaves
+on the stream, and TRG_COUNT counts it (Saltarello-TRG Specification, section
+5.2). The buffer's macros keep their contents through scan shift, since
+``scan_en`` holds their enables off.
+
+9 Revisions
+===========
+
+Two revisions of the block are built from one RTL. The base revision is the
+first stepping. The production stepping is made from the routed base by an
+ECO that may only size cells and add buffers, and keeps the clock trees, the
+macros, the outline and the pins as they are. The table below gives the
+figures that differ.
+
+.. table:: Figures of the two revisions
+
+   ============================ ============== =====================
+   Figure                       Base           Production stepping
+   ============================ ============== =====================
+   Hold uncertainty             5 ps           10 ps
+   Data slew limit              160 ps         120 ps
+   Changed standard cells       \-             at most 3% per level
+   Hold buffers                 \-             under 8% of cell area
+   Database                     ``6_final``    ``7_eco``
+   Sign-off configuration       ``NAME.toml``  ``NAME_eco.toml``
+   ============================ ============== =====================
+
+Setup uncertainty, clock slew, derates, port budgets and the drop limit are
+the same in both, so the interface to the neighbouring blocks does not
+change between them.
+
+10 Hand-off folder
+==================
 
 ``make handoff`` writes the views of both levels from their final routed
 databases into ``build/handoff/``, one folder for each level, and
@@ -246,8 +292,8 @@ the hand-off SDC carries both arrivals and not the mean. In shift mode
 passes no edge through the gates, and the registers behind them leave the
 mean (``clk_reg`` keeps 10 of its 89 registers in run T12).
 
-9 Not yet delivered
-===================
+11 Not yet delivered
+====================
 
 The block has been synthesized and placed at both levels. Clock trees,
 routing and sign-off are in progress, so the following are not yet
