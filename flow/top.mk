@@ -77,19 +77,21 @@ $(eval $(call top_stage,5_2_global_route,flow/top_global_route_final.tcl,$(TOP)/
 # Detailed routing takes most of the top's time and runs on more threads
 TOP_ROUTE_THREADS ?= 12
 $(eval $(call top_stage,5_3_detail_route,flow/top_detail_route.tcl,$(TOP)/5_2_global_route.odb,,$(TOP_ROUTE_THREADS)))
-# Repair on the routed top in three rounds, each with an incremental route
+# Repair on the routed top in four rounds, each with an incremental route
 # in a session of its own: clock repeaters and balance first, then setup and
-# hold on the extracted clock, then data slew, setup and hold on the second
-# round's extracted layout, with wide wires on clock nets that cross the
-# slices
+# hold on the extracted clock, then port registers, data slew, setup and
+# hold on the second round's extracted layout, with wide wires on clock nets
+# that cross the slices, and last setup and hold again on the third's
 TOP_ROUTE_REPAIR := $(TOP_FAST_VIEWS) flow/top_clock_nets.tcl flow/top_route_finish.tcl
 $(eval $(call top_stage,5_4_route_repair,flow/top_route_repair.tcl,$(TOP)/5_3_detail_route.odb,$(TOP_ROUTE_REPAIR),$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,5_5_route_repair,flow/top_route_repair.tcl,$(TOP)/5_4_route_repair.odb,$(TOP_ROUTE_REPAIR),$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,5_6_route_repair,flow/top_route_repair.tcl,$(TOP)/5_5_route_repair.odb,$(TOP_ROUTE_REPAIR),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,5_7_route_repair,flow/top_route_repair.tcl,$(TOP)/5_6_route_repair.odb,$(TOP_ROUTE_REPAIR),$(TOP_ROUTE_THREADS)))
 $(TOP)/5_4_route_repair.odb: export REPAIR_ROUND = 1
 $(TOP)/5_5_route_repair.odb: export REPAIR_ROUND = 2
 $(TOP)/5_6_route_repair.odb: export REPAIR_ROUND = 3
-$(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_6_route_repair.odb,$(TOP_FAST_VIEWS)))
+$(TOP)/5_7_route_repair.odb: export REPAIR_ROUND = 4
+$(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_7_route_repair.odb,$(TOP_FAST_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -131,7 +133,7 @@ top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place:     $(TOP)/3_4_detail_place.odb $(TOP)/saltarello_trg_place.png
 top-cts:       $(TOP)/4_1_cts.odb
-top-route:     $(TOP)/5_6_route_repair.odb
+top-route:     $(TOP)/5_7_route_repair.odb
 top-final:     $(TOP)/6_final.gds $(TOP)/saltarello_trg_final.png
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 

@@ -579,6 +579,7 @@ puts [join [lrange $over 0 19] "\n"]
 # moved. In the third round, a leaf whose port registers are early by more
 # than the port tolerance gets delay buffers ahead of its leaf buffer.
 set port_tolerance 25.0
+set port_late_limit 35.0
 
 # Registers that a port reaches through logic alone, found in the database:
 # forward from inputs, back from outputs, through cells that have no clock
@@ -680,6 +681,38 @@ if {$repair_round == 3} {
     set port_mean [mean_arrival $all_pins]
     puts [format "ports: %d port registers on %d leaves, mean arrival %.1f ps at SS" \
         [llength $all_pins] [dict size $leaves] $port_mean]
+    # Registers late of the mean are not helped by delay on their own leaf.
+    # The ingress registers, most of the port registers and on a tree held
+    # ahead of the rest, take the delay instead, which lifts the mean: in
+    # run T13 the trigger port registers sat 54 ps after the mean at SS,
+    # against 47 ps, and the input hold into u_record_out.arm missed by 5 ps
+    # at FF.
+    set ingress_pins {}
+    set south_input [[$block findInst clkbuf_south_clk_smp] findITerm A]
+    set ingress_flops [lindex [tree_sinks [[[$block findInst clkbuf_south_clk_smp] findITerm Y] getNet]] 0]
+    foreach pin $all_pins {
+        if {[lsearch -exact $ingress_flops $pin] >= 0} {
+            lappend ingress_pins $pin
+        }
+    }
+    set latest 0.0
+    foreach pin $all_pins {
+        set latest [expr {max($latest, [pin_arrival $pin])}]
+    }
+    set late [expr {$latest - $port_mean}]
+    puts [format "ports: latest port register %.1f ps after the mean, %d of %d on the ingress tree" \
+        $late [llength $ingress_pins] [llength $all_pins]]
+    if {$late > $port_late_limit && [llength $ingress_pins]} {
+        set share [expr {double([llength $ingress_pins]) / [llength $all_pins]}]
+        set ingress_mean [mean_arrival $ingress_pins]
+        set target [expr {$ingress_mean + ($late - $port_late_limit) / $share}]
+        lassign [delay_ahead $south_input $ingress_pins $target] added after
+        set port_mean [mean_arrival $all_pins]
+        puts [format "ports: ingress tree from %.1f to %.1f ps with %d delay buffers, mean now %.1f ps, latest %.1f ps after it" \
+            $ingress_mean $after $added $port_mean [expr {$latest - $port_mean}]]
+    }
+
+    # Leaves early of the mean take delay ahead of their leaf buffer
     dict for {leaf pins} $leaves {
         set before [mean_arrival $pins]
         if {$port_mean - $before <= $port_tolerance} {
@@ -691,6 +724,7 @@ if {$repair_round == 3} {
             $leaf [llength $pins] $before $added $after]
     }
     puts [format "ports: mean arrival now %.1f ps" [mean_arrival $all_pins]]
+
     # The port budgets count from the mean arrival
     read_constraints $flow_sdc
     keep_clock_network 1
@@ -752,6 +786,15 @@ if {$repair_round == 3} {
     repair_design -slew_margin 20
     repair_timing -setup -setup_margin 10 -skip_gate_cloning
     repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+    repair_reports repaired
+}
+
+# The fourth round repairs setup and hold again on the third's extracted
+# layout, since each incremental route moves the last paths by a few ps
+# (run T13: setup -7.9 to -5.8 ps at SS, hold -0.9 to -1.9 ps at FF)
+if {$repair_round == 4} {
+    repair_timing -setup -setup_margin 10 -skip_gate_cloning
+    repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 2
     repair_reports repaired
 }
 

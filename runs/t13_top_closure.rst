@@ -1,0 +1,123 @@
+..
+   ============================================================================
+   t13_top_closure.rst : runs T13 to T15 on the top's last misses
+   ============================================================================
+
+==========================================
+Runs T13 to T15: Top Closure Trials
+==========================================
+
+Run T12 left the top with four misses: setup -15.6 ps at SS, one n-well
+without a tap, one clock pin at 95.7 ps and a hold-buffer share of 6.98%.
+Commit 2f78aed fixed the first three at their cause, and commit d638e60 gave
+the hold-buffer target its measure. Run T13 took the top of commit 2f78aed
+from its floorplan to its final database on run C6's slice views, with the
+stage scripts called as ``flow/top.mk`` calls them (8 threads to the tree
+stage, 12 from the detailed route). Runs T14 and T15 tried two tree-stage
+changes on T13's placement, on 4 threads, and were judged at global route.
+
+1 Causes and fixes
+==================
+
+The worst path of T12 ran from ``u_top_regs.trg_a_select[0]`` to
+``u_cross.u_sequence.near[55]``. Its launch register's clock gate hung on an
+event tree net through three route-stage repeaters and was clocked at 463 ps
+at SS, against 338 ps at the capture register. Commit b063a54 keeps the route
+stage's gate balance off the ingress and event trees. In T13 the twelve top
+clock gates go to ``clknet_north_clk_smp`` at global route, and no gate
+joins the event tree.
+
+T12's LVS found one n-well without a tap at 153.954, 77.02 um. That is the
+repeater in the centre channel's slot, alone in a row whose other sites lie
+under the placement blockage and take no fill. The floorplan now places a
+tap cell on each side of the slot (``TAP_trunk_slot_left`` and
+``TAP_trunk_slot_right``), and the tree stage places the repeater between
+them.
+
+T12's clock pin at 95.7 ps was the input of ``clkrep_39207``, 77 um east of
+the north trunk's buffer. Its path ran along the slices' north edge, inside
+the 2 um halo of the repeater search all the way, so the one repeater that
+the route stage wanted found no point and was dropped. A blocked point now
+moves up to 6 um across the path. In T13 the first round put 13 repeaters on
+``clknet_north_clk_smp`` and reported no point without a place.
+
+2 Run T13
+=========
+
+The table below follows T13's top through the stages. Slack at the tree and
+global route stages is on the placement estimate, and from the detailed
+route on it is extracted, read at the start of each round.
+
+.. table:: Top of T13 by stage (T12 in parentheses)
+
+   =========================== ================= ================= ============ ===============
+   Point                       Setup (ps)        Hold (ps)         Hold buffers Share
+   =========================== ================= ================= ============ ===============
+   Tree stage                  +11.6 (+15.9)     +0.4 (+1.1)       1,669        6.46% (6.32%)
+   Global route                -59.2 (-65.6)     -25.9 (-26.2)     1,669        6.41% (6.27%)
+   Detailed route, extracted   -46.0 (-64.3)     -23.5 (-26.1)     1,669        6.41% (6.27%)
+   After round 1, extracted    -102.6 (-78.2)    -30.0 (-46.5)     1,669        6.38% (6.24%)
+   After round 2, extracted    -7.9 (-5.0)       -0.9 (+4.8)       1,878        7.12% (7.01%)
+   Final, extracted            -5.8 (-15.6)      -1.9 (+9.9)       1,899        7.16% (6.98%)
+   =========================== ================= ================= ============ ===============
+
+The final stage reads setup -5.8 ps at SS on two endpoints (TNS -6.5 ps,
+``u_cross.u_boolean.fire[18]``) and hold -1.9 ps at FF on
+``u_record_out.arm``, both with the flow's own extraction. Its ECO figures
+are 69 data nets over 120 ps at SS and 2 hold endpoints under +5 ps at FF,
+against an allowance of 617 cells. The detailed route took 2,743 s and the
+three repair rounds 1,525, 1,253 and 1,603 s, with the machine shared by the
+clean run C7 and the slice's ECO.
+
+After the second round the worst path runs from ``u_cross.event_valid[21]``
+to ``u_cross.u_boolean.fire[13]``:
+
+.. code-block:: text
+
+   390.43 ^ u_cross.event_valid[21]/CLK (SDFHx1_ASAP7_75t_L)
+   1272.12 v u_cross.u_boolean.fire[13]/D (SDFHx1_ASAP7_75t_L)
+   1287.02 ^ u_cross.u_boolean.fire[13]/CLK (SDFHx1_ASAP7_75t_L)
+   -7.92   slack (VIOLATED)
+
+The event register is clocked at 390 ps and the trigger register at 346 ps
+(1,287 less the period). The event tree is balanced 30 ps ahead of the
+slices, not against the registers that it feeds, and the main tree's leaves
+spread from about 340 to 450 ps, so the event registers launch 44 ps after
+the trigger registers that capture their paths. The path takes 882 ps from
+the clock pin through ten logic cells and nine buffers, four of them wire
+repeaters across the north strip.
+
+3 Runs T14 and T15
+==================
+
+Both runs started from T13's placement and stopped after the global route.
+
+T14 set the event tree's lead to 70 ps. Setup at global route came to
+-9.1 ps (TNS -29.7 ps), against T13's -59.2 ps (TNS -555 ps), but hold fell
+to -96.2 ps against -25.9 ps. The event registers also launch the copies of
+stage 11 (``u_cross.position``, ``class_code`` and ``slow``), one register
+each with no logic between, and those copies stay on the main tree. The
+lead became hold on every one of them, and on the scan hops out of the event
+registers. It would cost several hundred hold buffers, so T14 was not taken.
+
+T15 put the copies of stage 11 on the event tree as well (736 registers)
+with the same lead. The tree builder could not bring that tree ahead: it
+reached 361 ps against a target of 332 ps, since a tree twice the size takes
+a level more. Hold repair at the tree stage then resized 34 cells and
+inserted only two buffers, and global route read setup -836 ps on
+``u_slice0/cfg_wdata[9]``, where one BUFx3 read 1,183 ps on the estimate
+across the slices. T15 was stopped there, and its cause was not followed
+further.
+
+The setup miss is therefore left to the clock structure of the next run:
+a tree for the event registers and their stage-11 copies with a lead that
+the tree can reach, or trigger registers on leaves no earlier than the event
+registers. Neither has been run.
+
+4 Not run or not checked
+========================
+
+T13 ran on C6's slice views, not on a slice rebuilt at its commit. T14 and
+T15 ran to global route only. The sign-off of T13's top is given in the
+clean run's record, beside run C7, which builds the same top at commit
+d638e60.
