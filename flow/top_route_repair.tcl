@@ -789,6 +789,66 @@ if {$repair_round == 3} {
     repair_reports repaired
 }
 
+# Useful skew on the last setup paths: a register that misses setup by a
+# few ps after three rounds gets a delay buffer of its own ahead of its clock
+# pin, where the paths that it launches and the hold paths into it can give
+# up the buffer's delay, about 16 ps at SS; hold repair then restores the
+# margin on its inputs (run T13: u_cross.u_boolean.fire[18] -5.7 ps, with
+# +137 ps on its launch paths and +27.9 ps of hold into its scan input)
+set skew_cell       BUFx2_ASAP7_75t_L
+set skew_goal       5.0
+set skew_delay      18.0
+set skew_limit      20
+set skew_count      0
+proc register_slack {inst_name pins property} {
+    set worst ""
+    foreach pin_name $pins {
+        set pin [get_pins -quiet $inst_name/$pin_name]
+        if {![llength $pin]} {
+            continue
+        }
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+if {$repair_round == 4} {
+    keep_clock_network 0
+    # The paths are read out first, since an inserted buffer invalidates them
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $skew_limit \
+                      -endpoint_path_count 1 -slack_max $skew_goal -sort_by_slack] {
+        # Names in odb escape their brackets, so the instance comes from the timer
+        if {[catch {get_cells -of_objects [get_property $path endpoint]} cell] || ![llength $cell]} {
+            continue
+        }
+        lappend candidates [list [get_full_name $cell] [sta::sta_to_db_inst $cell] [get_property $path slack]]
+    }
+    foreach candidate $candidates {
+        lassign $candidate inst_name inst slack
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set launch [register_slack $inst_name {Q QN} slack_max]
+        set hold [register_slack $inst_name {D SI} slack_min]
+        if {$launch eq "" || $hold eq "" || $launch < $skew_delay + 20.0 || $hold < $skew_delay} {
+            puts [format "skew: %s at %.1f ps, launch %s ps, hold %s ps, left" $inst_name $slack $launch $hold]
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        incr skew_count
+        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins $inst_name/CLK] \
+            -buffer_cell $skew_cell -buffer_name clkskew_$skew_count -location [pin_center $clock_pin]
+        [[$inst findITerm CLK] getNet] setSigType CLOCK
+        puts [format "skew: %s at %.1f ps, launch %.1f ps, hold %.1f ps, one delay buffer" \
+            $inst_name $slack $launch $hold]
+    }
+    puts "skew: $skew_count registers take a delay buffer"
+    keep_clock_network 1
+}
+
 # The fourth round repairs setup and hold again on the third's extracted
 # layout, since each incremental route moves the last paths by a few ps
 # (run T13: setup -7.9 to -5.8 ps at SS, hold -0.9 to -1.9 ps at FF)

@@ -87,7 +87,61 @@ the trigger registers that capture their paths. The path takes 882 ps from
 the clock pin through ten logic cells and nine buffers, four of them wire
 repeaters across the north strip.
 
-3 Runs T14 and T15
+3 Sign-off of T13
+=================
+
+The sign-off command ran on T13's top (``signoff run -j 6``) with the pending
+file of commit 2f78aed, and the top's own checks ran beside it. The lines
+that did not pass:
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/SS: -0.005766 ns (at least 0), u_cross.event_valid[24]/QN to u_cross.u_boolean.fire[18]/D; 2 of 5595 endpoints miss, by 0.006506 ns in all
+         fail hold/func/FF: -0.005472 ns (at least 0), trg_arm to u_record_out.arm/D; 2 of 5546 endpoints miss, by 0.01064 ns in all
+         fail hold/shift/FF: -0.005472 ns (at least 0), trg_arm to u_record_out.arm/D; 2 of 5542 endpoints miss, by 0.01064 ns in all
+   FAIL  lvs          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row saltarello_trg:lvs: remove the row
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk_smp: 0.054325 ns (at most 0.04705), u_cross.u_boolean.reach[0][6]/CLK at 0.424, mean 0.3697; 79 of 585 port registers over
+   SIGNOFF FAIL saltarello_trg (not signed off): 24 passed; failed: lvs, clocks, levels, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+LVS and DRC pass, so the taps beside the slot close T12's n-well, and the
+LVS row is to be removed. The levels and record failures come from the
+trial's build folder, which holds no slice sign-off run, and from
+``signoff.csv``, which holds run C5's figures. Setup misses by 5.8 ps on two
+endpoints. Two misses are new against T12. Hold misses by 5.5 ps at FF on the
+input ``trg_arm`` into ``u_record_out.arm``. Port skew misses at SS, with 79
+of 585 port registers more than 47.05 ps after the mean, the latest a
+trigger register on the main tree at 424 ps against a mean of 369.7 ps. The
+mean is set by the 516 ingress registers, which the tree stage holds 40 ps
+ahead of the slices, and the trigger port registers on the main tree sit
+after it. T12 passed the same check with the same settings, so the margin
+was small.
+
+The own checks of T13's top:
+
+.. table:: Own checks of T13's top
+
+   ============================== ======================================================
+   Check                          Result
+   ============================== ======================================================
+   Scan shift, capture and shift  PASS, 20 chains
+   Clock slew                     PASS, worst 77.7 ps (SS), 72.8 (TT), 70.2 ps (FF)
+   Flat timing, SS func           FAIL, setup -5.8 ps
+   Flat timing, FF shift          FAIL, hold -4.2 ps
+   Flat timing, other four runs   PASS, hold +17.4 (SS shift), +3.7 (TT func), +1.7 (TT
+                                  shift), +3.6 ps (FF func)
+   Targets                        PASS, hold buffers 7.16% (reported without a limit at
+                                  this commit)
+   ============================== ======================================================
+
+The clock slew, which T12 missed on one repeater input at 95.7 ps, passes at
+every corner. The mean clock arrival at the top's registers
+(``make own-clock-reference``) is 369.7, 279.5 and 227.5 ps for ``clk_smp``
+and 101.7, 75.0 and 59.6 ps for ``clk_reg`` at SS, TT and FF.
+
+4 Runs T14 and T15
 ==================
 
 Both runs started from T13's placement and stopped after the global route.
@@ -114,10 +168,9 @@ a tree for the event registers and their stage-11 copies with a lead that
 the tree can reach, or trigger registers on leaves no earlier than the event
 registers. Neither has been run.
 
-4 Not run or not checked
+5 Not run or not checked
 ========================
 
-T13 ran on C6's slice views, not on a slice rebuilt at its commit. T14 and
-T15 ran to global route only. The sign-off of T13's top is given in the
-clean run's record, beside run C7, which builds the same top at commit
-d638e60.
+T13 ran on C6's slice views, not on a slice rebuilt at its commit; run C7
+rebuilt that slice at commit d638e60 and found it unchanged. T14 and T15 ran
+to global route only.
