@@ -322,10 +322,12 @@ own-targets-fails:
 	grep -q "latency FAIL 16 cycles" $(OWN_FAULTS)/latency.txt
 	! scripts/check_latency.sh $(OWN_FAULTS)/no_such.log $(LATENCY_LIMIT)
 
-# The production limits differ from the base limits in the data slew and
-# the hold uncertainty alone; the planted copy also loosens the drop limit
+# The production limits of each level differ from its base limits in the
+# data slew and the hold uncertainty alone. The slice's planted copy also
+# loosens the drop limit, the top's the setup uncertainty.
 own-eco-limits:
 	scripts/check_eco_limits.py signoff/trg_slice.limits.toml signoff/trg_slice_eco.limits.toml
+	scripts/check_eco_limits.py signoff/saltarello_trg.limits.toml signoff/saltarello_trg_eco.limits.toml
 
 own-eco-limits-fails:
 	@mkdir -p $(OWN_FAULTS)
@@ -334,6 +336,11 @@ own-eco-limits-fails:
 	cat $(OWN_FAULTS)/eco_limits.txt
 	grep -q "FAIL, 1 differences besides the two production values: limits.ir_drop_pct is 0.6" \
 	  $(OWN_FAULTS)/eco_limits.txt
+	! scripts/check_eco_limits.py signoff/saltarello_trg.limits.toml tests/cases/eco_limits_top_planted.toml \
+	  > $(OWN_FAULTS)/eco_limits_top.txt
+	cat $(OWN_FAULTS)/eco_limits_top.txt
+	grep -q "FAIL, 1 differences besides the two production values: timing.clock\[3\].uncertainty_ns\[1\] is 0.02" \
+	  $(OWN_FAULTS)/eco_limits_top.txt
 
 # Two numberings of one netlist give one file; a used but undeclared net and
 # a net renamed onto a cell's name stop the script
