@@ -60,3 +60,46 @@ $(SLICE)/7_eco.gds: $(SLICE)/7_eco.def $(SLICE)/klayout.lyt $(SLICE_GDS_CELLS)
 
 slice-eco: $(SLICE)/7_eco.odb $(SLICE)/7_eco.spef $(SLICE)/7_eco.gds
 .PHONY: slice-eco
+
+# ----------------------------------------------------------------------------
+# Views for the top's ECO
+# ----------------------------------------------------------------------------
+
+# As the base revision's views, one session a corner with the views SDC,
+# from the ECO revision's layout and SPEF. The top's ECO reads them from
+# build/views_eco, where slice-eco-views installs them.
+SLICE_ECO_VIEW_INPUTS := $(SLICE)/7_eco.odb $(SLICE)/7_eco.spef flow/slice_views.tcl \
+                         constraints/trg_slice_views.sdc constraints/trg_slice_common.sdc
+
+$(SLICE)/views_eco/trg_slice_%.lib: $(SLICE_ECO_VIEW_INPUTS) | kit
+	@mkdir -p $(SLICE)/views_eco $(SLICE)/logs
+	CONFIG=flow/trg_slice.cfg.tcl CORNER=$* INPUT=$(SLICE)/7_eco.odb SPEF=$(SLICE)/7_eco.spef \
+	  OUT_DIR=$(SLICE)/views_eco \
+	  $(TIME) -o $(SLICE)/logs/views_eco_$*.time \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/slice_views.tcl \
+	  2>&1 | tee $(SLICE)/logs/views_eco_$*.log
+	test -f $@
+
+$(SLICE)/views_eco/trg_slice.lef: $(SLICE)/views_eco/trg_slice_ss.lib
+	test -f $@
+
+build/views_eco/trg_slice_%.lib: $(SLICE)/views_eco/trg_slice_%.lib
+	@mkdir -p build/views_eco
+	cp -p $< $@
+
+build/views_eco/trg_slice.lef: $(SLICE)/views_eco/trg_slice.lef
+	@mkdir -p build/views_eco
+	cp -p $< $@
+
+build/views_eco/trg_slice.v: $(SLICE)/7_eco.v
+	@mkdir -p build/views_eco
+	cp -p $< $@
+
+build/views_eco/trg_slice.spef: $(SLICE)/7_eco.spef
+	@mkdir -p build/views_eco
+	cp -p $< $@
+
+SLICE_ECO_VIEWS := build/views_eco/trg_slice.lef $(foreach corner,ss tt ff,build/views_eco/trg_slice_$(corner).lib)
+
+slice-eco-views: $(SLICE_ECO_VIEWS) build/views_eco/trg_slice.v build/views_eco/trg_slice.spef
+.PHONY: slice-eco-views
