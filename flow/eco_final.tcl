@@ -1,11 +1,18 @@
 # ============================================================================
-# eco_final.tcl : files, timing and report of the slice's ECO revision
+# eco_final.tcl : files, timing and report of an ECO revision
 # ============================================================================
 
 set stage_corners {ss tt ff}
 set ::clock_tree_built 1
 set ::env(INPUT) $::env(FINAL_INPUT)
-source flow/open.tcl
+
+# The top's ECO names top_open.tcl, which reads the slice views
+if {[info exists ::env(OPEN)]} {
+    set corners $stage_corners
+    source $::env(OPEN)
+} else {
+    source flow/open.tcl
+}
 source flow/eco_figures.tcl
 
 set out    [file rootname $::env(OUT)]
@@ -51,7 +58,11 @@ foreach bterm [$block getBTerms] {
 global_connect
 write_db $out.odb
 write_def $out.def
-write_verilog $out.v
+if {[info exists netlist_removed_cells]} {
+    write_verilog -remove_cells $netlist_removed_cells $out.v
+} else {
+    write_verilog $out.v
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing

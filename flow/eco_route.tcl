@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl : detailed route of the slice's ECO
+# eco_route.tcl : detailed route of an ECO revision
 # ============================================================================
 
 # Where the router stops with DRT-1231 (a pin without an access point, on
@@ -11,7 +11,14 @@
 set stage_corners {ss}
 set ::clock_tree_built 1
 set ::env(INPUT) $::env(ROUTE_INPUT)
-source flow/open.tcl
+
+# The top's ECO names top_open.tcl, which reads the slice views
+if {[info exists ::env(OPEN)]} {
+    set corners $stage_corners
+    source $::env(OPEN)
+} else {
+    source flow/open.tcl
+}
 
 set out     $::env(OUT)
 set base    [file rootname $out]
@@ -21,12 +28,17 @@ set attempt $::env(ROUTE_ATTEMPT)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The top keeps its clock nets dont_touch, which odb enforces, so a clock
+# net is released while its wires go
 proc destroy_wires {nets} {
     foreach net $nets {
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        $net setDoNotTouch $kept
     }
 }
 
