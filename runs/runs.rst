@@ -51,6 +51,7 @@ area without fill and taps.
    E1    slice production ECO         ECO to GDS, sign-off      +34.6     0         +5.7     n/a      0     4,129
    C6    make signoff, clean clone    top tree stage, stopped   +31.5     0         +11.9    0        0     4,082
    T12   top hold buffers by cause    global route              -65.6     -852      -26.2    0        0     2,641
+   E2    top production ECO           ECO to GDS, verdict FAIL  -3.5      n/a       +8.2     n/a      0     2,727
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -78,7 +79,9 @@ DRC count is its detailed route's. C6's are its slice's sign-off. T12's
 are the final report of its second global-route stage on C6's placement and
 slice views (area of the top's own cells; DRC is its detailed route's). E1's are the sign-off command's on the
 ECO revision of C5's slice, with the production constraints (hold at FF
-with 10 ps of uncertainty). T8, T8b and T8c give the first report of the top's global
+with 10 ps of uncertainty). E2's are its top ECO stage's report on T12's
+top with C6's ECO slice (hold at FF with 10 ps, area of the top's own
+cells, DRC the router's count). T8, T8b and T8c give the first report of the top's global
 route stage, before its repair, on T5's placement; T8 was stopped there.
 
 2 Records
@@ -103,6 +106,7 @@ route stage, before its repair, on T5's placement; T8 was stopped there.
 * C6: c6_clean_signoff.rst
 * T12: t12_top_hold_cause.rst
 * E1: e1_slice_eco.rst
+* E2: e2_top_eco.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by

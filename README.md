@@ -71,7 +71,8 @@ measured it. The runs are described in `runs/runs.rst`.
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
 | Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | hold +5.9 ps at FF, no data net over 120 ps, 613 cells changed (1.92% of 31,972), setup +34.6 ps at SS | E1 |
-| Hold buffers after the ECO | under 8% of cell area | slice 3.91% after its ECO (3.19% before); top 6.98% before any ECO (C5 16.4%) | E1, T12, C5, own check |
+| Hold buffers after the ECO | under 8% of cell area | slice 3.91% after its ECO (3.19% before); top 6.89% after its ECO (6.98% before; C5 16.4%) | E1, E2, T12, C5, own check |
+| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | hold +8.2 ps at FF, 1 data net at 120.1 ps (65 over 120 ps before), setup -3.5 ps at SS (-15.6 ps before), 361 cells changed (1.76% of 20,496); the stage's verdict fails | E2 |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -89,7 +90,10 @@ clean clone of commit 61ca37a, in one invocation. Runs T10 and T11 were made
 on the files of the commits that record them. Run E1 is the slice's
 production ECO (10 ps hold uncertainty, 120 ps data slew, `make slice-eco`)
 on C5's routed slice, with the scripts of the commit that records it
-(`runs/e1_slice_eco.rst`). The top has had no ECO.
+(`runs/e1_slice_eco.rst`). Run E2 is the same ECO on C6's slice and the
+top's ECO on T12's routed top with the ECO slice's views, the stages'
+recipes run directly on copies of C6's and T12's final files with the
+scripts of the commit that records it (`runs/e2_top_eco.rst`).
 
 ## Status
 
@@ -171,6 +175,8 @@ Make `build/` a link to a cache folder before a long run.
 | `make top-place` | the top through placement with the slice's views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 | `make slice-eco` | the production stepping's ECO of the routed slice (`build/trg_slice/7_eco.*`) and its report |
+| `make slice-eco-views` | the ECO slice's LEF, Liberty per corner, netlist and SPEF in `build/views_eco` |
+| `make top-eco` | the production stepping's ECO of the routed top on the ECO slice's views (`build/saltarello_trg/7_eco.*`) and its report |
 | `make own-checks` | the project's own checks on what the build holds |
 | `make own-fails` | shows that each own check fails on its planted fault, and that the netlist ordering script stops on a bad netlist |
 
