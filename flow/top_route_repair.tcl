@@ -852,8 +852,14 @@ if {$repair_round == 4} {
 # The fourth round repairs setup and hold again on the third's extracted
 # layout, since each incremental route moves the last paths by a few ps
 # (run T13: setup -7.9 to -5.8 ps at SS, hold -0.9 to -1.9 ps at FF)
+# On T13's third-round layout the setup repair stopped once with RSZ-0074,
+# on a net of the third round whose global route reached one of its two
+# pins. The round then goes on with the layout as the repair left it, and
+# the final stage and sign-off judge it.
 if {$repair_round == 4} {
-    repair_timing -setup -setup_margin 10 -skip_gate_cloning
+    if {[catch {repair_timing -setup -setup_margin 10 -skip_gate_cloning} message]} {
+        puts "repair: setup repair stopped: $message"
+    }
     repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 2
     repair_reports repaired
 }
