@@ -52,6 +52,12 @@ area without fill and taps.
    C6    make signoff, clean clone    top tree stage, stopped   +31.5     0         +11.9    0        0     4,082
    T12   top hold buffers by cause    global route              -65.6     -852      -26.2    0        0     2,641
    E2    top production ECO           ECO to GDS, verdict FAIL  -3.5      n/a       +8.2     n/a      0     2,727
+   T13   top taps and repeater slot sign-off, FAIL            -5.8      -6.5      -5.5     0        0     n/a
+   T14   top event tree lead 70 ps    global route              -9.1      -29.7     -96.2    0        n/a   n/a
+   T15   top event tree with copies   global route, stopped     -836      n/a       n/a      0        n/a   n/a
+   C7    make signoff, clean clone    top route, killed (OOM)   +31.5     0         +11.9    0        0     4,082
+   T16   top third round, ingress     fourth round, RSZ-0074    -5.7      n/a       +2.5     n/a      n/a   n/a
+   T17   top fourth round, skew       detailed route, cut off   +10.0     n/a       +0.9     n/a      n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -83,6 +89,12 @@ with 10 ps of uncertainty). E2's are its top ECO stage's report on T12's
 top with C6's ECO slice (hold at FF with 10 ps, area of the top's own
 cells, DRC the router's count). T8, T8b and T8c give the first report of the top's global
 route stage, before its repair, on T5's placement; T8 was stopped there.
+T13's are the sign-off command's on its top (setup at SS, hold at FF in
+shift mode, TNS the final stage's report); its area was not recorded. T14's
+and T15's are their global route stages' reports on T13's placement. C7's
+are its slice's sign-off. T16's are the estimate after its third round, and
+T17's the estimate after its fourth, each on T13's second round; the machine
+was shut down during T17's detailed route.
 
 2 Records
 =========
@@ -107,6 +119,8 @@ route stage, before its repair, on T5's placement; T8 was stopped there.
 * T12: t12_top_hold_cause.rst
 * E1: e1_slice_eco.rst
 * E2: e2_top_eco.rst
+* T13, T14, T15, T16 and T17: t13_top_closure.rst
+* C7: c7_clean_signoff.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by

@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   t13_top_closure.rst : runs T13 to T15 on the top's last misses
+   t13_top_closure.rst : runs T13 to T17 on the top's last misses
    ============================================================================
 
 ==========================================
-Runs T13 to T15: Top Closure Trials
+Runs T13 to T17: Top Closure Trials
 ==========================================
 
 Run T12 left the top with four misses: setup -15.6 ps at SS, one n-well
@@ -168,9 +168,34 @@ a tree for the event registers and their stage-11 copies with a lead that
 the tree can reach, or trigger registers on leaves no earlier than the event
 registers. Neither has been run.
 
-5 Not run or not checked
+5 Runs T16 and T17
+==================
+
+Both runs started from T13's second repair round (``5_5_route_repair``) and
+tried the two repair rounds that commits 596c686 and b79d904 add.
+
+T16 ran the third round, which lifts the ingress tree when the latest port
+register arrives more than 35 ps after the mean. It inserted two BUFx4 ahead
+of ``clkbuf_south_clk_smp/A`` and took the ingress tree from 350 to 402 ps.
+The mean arrival at the port registers became 405 ps, with the latest
+34.6 ps after it. Setup after the round read -5.69 ps on
+``u_cross.u_boolean.fire[18]`` and hold +2.49 ps at FF on
+``u_record_out.arm``. The fourth round then stopped in ``repair_timing`` with RSZ-0074 on
+``net9687``, the output of the third round's hold buffer ``hold9691``,
+whose global route reached one of its two pins. Commit 82a0e3b lets the round go on
+past such an error.
+
+T17 ran the fourth round with useful skew (commit b79d904). It gave
+``fire[18]``, ``fire[13]``, ``fire[16]``, ``fire[15]`` and ``fire[27]`` a
+BUFx2 each ahead of their clock pins. On the estimate, setup came to
++10.0 ps and hold to +0.9 ps at ``u_record_out.arm``, where hold repair
+reported that it could not fix the path within its margin. The machine was
+shut down during T17's detailed route, so it has no routed figures and no
+sign-off.
+
+6 Not run or not checked
 ========================
 
 T13 ran on C6's slice views, not on a slice rebuilt at its commit; run C7
 rebuilt that slice at commit d638e60 and found it unchanged. T14 and T15 ran
-to global route only.
+to global route only, and T17 ended in its detailed route.
