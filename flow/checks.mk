@@ -22,6 +22,23 @@ TOP_FINAL_SPEF   ?= $(TOP)/6_final.spef
 SLICE_CHAINS     ?= $(SLICE)/reports/scan_chains.txt
 TOP_CHAINS       ?= $(TOP)/reports/scan_chains.txt
 
+# Constraints of each mode at each level
+OWN_SLICE_FUNC_SDC  ?= constraints/trg_slice_func.sdc
+OWN_SLICE_SHIFT_SDC ?= constraints/trg_slice_shift.sdc
+OWN_TOP_FUNC_SDC    ?= constraints/saltarello_trg.sdc
+OWN_TOP_SHIFT_SDC   ?= constraints/saltarello_trg_shift.sdc
+
+# SDC of the mode in a shell loop over OWN_MODES: $(1) func, $(2) shift
+own_mode_sdc = $$([ $$mode = shift ] && echo $(2) || echo $(1))
+
+# ECO revision of both levels
+SLICE_ECO_ODB    ?= $(SLICE)/7_eco.odb
+SLICE_ECO_V      ?= $(SLICE)/7_eco.v
+SLICE_ECO_SPEF   ?= $(SLICE)/7_eco.spef
+TOP_ECO_ODB      ?= $(TOP)/7_eco.odb
+TOP_ECO_V        ?= $(TOP)/7_eco.v
+TOP_ECO_SPEF     ?= $(TOP)/7_eco.spef
+
 # Figures of the workload run, as the last sign-off run of the top left them
 BENCH_LOG        ?= build/signoff/saltarello_trg/bench/run.test=workload.log
 LATENCY_LIMIT    := 15
@@ -87,10 +104,10 @@ define clock_slew_runs
 endef
 
 own-clock-slew-slice: | kit
-	$(call clock_slew_runs,trg_slice,$(SLICE_FINAL_V),$(SLICE_FINAL_SPEF),constraints/trg_slice_$$mode.sdc,fakeregfile_128x64,)
+	$(call clock_slew_runs,trg_slice,$(SLICE_FINAL_V),$(SLICE_FINAL_SPEF),$(call own_mode_sdc,$(OWN_SLICE_FUNC_SDC),$(OWN_SLICE_SHIFT_SDC)),fakeregfile_128x64,)
 
 own-clock-slew-top: | kit
-	$(call clock_slew_runs,saltarello_trg,$(TOP_FINAL_V),$(TOP_FINAL_SPEF),constraints/saltarello_trg$$([ $$mode = shift ] && echo _shift).sdc,fakeram_256x64,$(TOP_VIEWS)/trg_slice_$$lower.lib)
+	$(call clock_slew_runs,saltarello_trg,$(TOP_FINAL_V),$(TOP_FINAL_SPEF),$(call own_mode_sdc,$(OWN_TOP_FUNC_SDC),$(OWN_TOP_SHIFT_SDC)),fakeram_256x64,$(TOP_VIEWS)/trg_slice_$$lower.lib)
 
 .PHONY: own-clock-slew-slice own-clock-slew-top
 
@@ -115,7 +132,7 @@ define flat_timing_runs
 endef
 
 own-flat-timing: | kit
-	$(call flat_timing_runs,saltarello_trg,$(SLICE_FINAL_V) $(TOP_FINAL_V),$(TOP_FINAL_SPEF),$(SLICE_FINAL_SPEF),u_slice0 u_slice1 u_slice2 u_slice3,constraints/saltarello_trg$$([ $$mode = shift ] && echo _shift).sdc,fakeregfile_128x64 fakeram_256x64,flat_timing)
+	$(call flat_timing_runs,saltarello_trg,$(SLICE_FINAL_V) $(TOP_FINAL_V),$(TOP_FINAL_SPEF),$(SLICE_FINAL_SPEF),u_slice0 u_slice1 u_slice2 u_slice3,$(call own_mode_sdc,$(OWN_TOP_FUNC_SDC),$(OWN_TOP_SHIFT_SDC)),fakeregfile_128x64 fakeram_256x64,flat_timing)
 
 .PHONY: own-flat-timing
 
@@ -144,6 +161,30 @@ own-targets:
 .PHONY: own-targets
 
 # ----------------------------------------------------------------------------
+# Macros of the ECO revision
+# ----------------------------------------------------------------------------
+
+# Master, origin and orientation of every macro at each level, ECO against
+# base
+own-macro-place:
+	@mkdir -p $(OWN)
+	@status=0; \
+	for level in trg_slice saltarello_trg; do \
+	  if [ $$level = trg_slice ]; then base=$(SLICE_FINAL_ODB); eco=$(SLICE_ECO_ODB); \
+	  else base=$(TOP_FINAL_ODB); eco=$(TOP_ECO_ODB); fi; \
+	  log=$(OWN)/macro_place_$$level.log; \
+	  LEVEL=$$level BASE=$$base ECO=$$eco \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/check_macro_place.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^Macros of/,$$p' $$log; \
+	  grep -q "^check_macro_place:" $$log || echo "check_macro_place: FAIL, no verdict for $$level"; \
+	  grep -q "^check_macro_place: PASS" $$log || status=1; \
+	done > $(OWN)/macro_place.txt; \
+	cat $(OWN)/macro_place.txt; \
+	exit $$status
+
+.PHONY: own-macro-place
+
+# ----------------------------------------------------------------------------
 # Clock reference of the top
 # ----------------------------------------------------------------------------
 
@@ -170,6 +211,33 @@ own-signoff:
 	  own-clock-slew-top own-flat-timing own-targets own-clock-reference
 
 .PHONY: own-signoff
+
+# ----------------------------------------------------------------------------
+# Every check on the ECO revision
+# ----------------------------------------------------------------------------
+
+# The final layouts' checks on the ECO files, with the production SDCs and
+# the ECO slice's views. check_targets.tcl judges hold buffers on a 7_eco
+# database only against a given limit, so the ECO's 8% is passed to it. The
+# latency comes from the ECO revision's own sign-off run.
+OWN_ECO          := build/own_eco
+OWN_ECO_SETTINGS  = OWN=$(OWN_ECO) \
+                    SLICE_FINAL_V=$(SLICE_ECO_V) SLICE_FINAL_SPEF=$(SLICE_ECO_SPEF) \
+                    TOP_FINAL_V=$(TOP_ECO_V) TOP_FINAL_SPEF=$(TOP_ECO_SPEF) \
+                    OWN_SLICE_ODB=$(SLICE_ECO_ODB) OWN_TOP_ODB=$(TOP_ECO_ODB) \
+                    TOP_VIEWS=$(TOP_ECO_VIEWS) \
+                    OWN_SLICE_FUNC_SDC=constraints/trg_slice_eco_func.sdc \
+                    OWN_SLICE_SHIFT_SDC=constraints/trg_slice_eco_shift.sdc \
+                    OWN_TOP_FUNC_SDC=constraints/saltarello_trg_eco_func.sdc \
+                    OWN_TOP_SHIFT_SDC=constraints/saltarello_trg_eco_shift.sdc \
+                    HOLD_LIMIT_PCT=8 \
+                    BENCH_LOG=build/signoff/saltarello_trg_eco/bench/run.test=workload.log
+
+own-signoff-eco:
+	$(MAKE) --no-print-directory -k $(OWN_ECO_SETTINGS) own-scan-slice own-scan-top \
+	  own-clock-slew-slice own-clock-slew-top own-flat-timing own-targets own-macro-place
+
+.PHONY: own-signoff-eco
 
 # ----------------------------------------------------------------------------
 # Checks on the present build
@@ -383,11 +451,30 @@ own-handoff-fails: | kit
 	grep -q "^check_handoff: saltarello_trg netlist FAIL, 1 tap or fill cells" $(OWN_FAULTS)/handoff.txt
 	grep -q "^check_handoff: FAIL, 6 of 50 items" $(OWN_FAULTS)/handoff.txt
 
+# A layout against itself passes at each level. It fails once a macro of
+# the ECO side is moved in memory, and when the ECO database is missing.
+own-macro-place-fails:
+	@mkdir -p $(OWN_FAULTS)
+	LEVEL=trg_slice BASE=$(SLICE_LATEST) ECO=$(SLICE_LATEST) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_macro_place.tcl > $(OWN_FAULTS)/macro_place_slice.txt 2>&1
+	LEVEL=saltarello_trg BASE=$(TOP_LATEST) ECO=$(TOP_LATEST) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_macro_place.tcl > $(OWN_FAULTS)/macro_place_top.txt 2>&1
+	! LEVEL=trg_slice BASE=$(SLICE_LATEST) ECO=$(SLICE_LATEST) FAULTS=tests/cases/macro_place_faults.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_macro_place.tcl > $(OWN_FAULTS)/macro_place_slice_moved.txt 2>&1
+	grep -q "^check_macro_place: FAIL, 1 of [0-9]* macros differ" $(OWN_FAULTS)/macro_place_slice_moved.txt
+	! LEVEL=saltarello_trg BASE=$(TOP_LATEST) ECO=$(TOP_LATEST) FAULTS=tests/cases/macro_place_faults.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_macro_place.tcl > $(OWN_FAULTS)/macro_place_top_moved.txt 2>&1
+	grep -q "^check_macro_place: FAIL, 1 of [0-9]* macros differ" $(OWN_FAULTS)/macro_place_top_moved.txt
+	! LEVEL=saltarello_trg BASE=$(TOP_LATEST) ECO=$(OWN_FAULTS)/no_such.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_macro_place.tcl > $(OWN_FAULTS)/macro_place_missing.txt 2>&1
+	grep -q "^check_macro_place: FAIL, no database" $(OWN_FAULTS)/macro_place_missing.txt
+
 own-fails:
 	$(MAKE) --no-print-directory own-xprop-fails own-scan-fails own-clock-slew-fails \
 	  own-flat-timing-fails own-targets-fails own-canon-fails own-clock-reference-fails \
-	  own-eco-limits-fails own-handoff-fails
+	  own-eco-limits-fails own-handoff-fails own-macro-place-fails
 	@echo "own-fails: every planted fault failed its check"
 
 .PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-canon-fails
 .PHONY: own-clock-reference-fails own-fails own-eco-limits own-eco-limits-fails own-handoff-fails
+.PHONY: own-macro-place-fails
