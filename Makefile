@@ -8,8 +8,10 @@ SHELL       := /bin/bash
 .SECONDARY:
 .PHONY: FORCE
 
-# Thread counts are pinned so that runs repeat exactly
+# Thread counts are pinned so that runs repeat exactly. The ECO stages take
+# a count of their own, since they run beside the top's base stages.
 NUM_THREADS ?= 4
+ECO_THREADS ?= 4
 export NUM_THREADS
 export TMPDIR := /tmp
 

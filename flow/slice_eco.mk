@@ -14,27 +14,36 @@ SLICE_ECO_TCL := flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_fig
 # Repair, route and final files
 # ----------------------------------------------------------------------------
 
+# The routed base revision enters through the stamp, by content, and is
+# never a prerequisite: as one it would bring in the base stages' stamps,
+# and make could route the slice again to reach it
+SLICE_ECO_BASE := $(SLICE)/6_final.odb $(SLICE)/6_final.spef
+
 $(SLICE)/7_eco.inputs.sha: FORCE
-	@flow/stamp.sh $@ $(SLICE_ECO_TCL) $(FLOW_COMMON) $(SLICE_ECO_SDC) /opt/signoff/sdc.tcl -- NUM_THREADS=$(NUM_THREADS)
+	@for file in $(SLICE_ECO_BASE); do \
+	  [ -s $$file ] || { echo "slice-eco: the base revision's $$file is missing or empty"; exit 1; }; \
+	done
+	@flow/stamp.sh $@ $(SLICE_ECO_BASE) $(SLICE_ECO_TCL) $(FLOW_COMMON) $(SLICE_ECO_SDC) /opt/signoff/sdc.tcl \
+	  -- ECO_THREADS=$(ECO_THREADS)
 
 # Three sessions: repair and incremental global route, detailed route (which
 # starts itself again on DRT-1231), then the files, extraction and report.
 # The final stage's SPEF serves every corner, since the kit has one set of
-# extraction rules.
-$(SLICE)/7_eco.odb: $(SLICE)/7_eco.inputs.sha $(SLICE)/6_final.odb $(SLICE)/6_final.spef | kit
+# extraction rules. The scripts read their thread count from NUM_THREADS.
+$(SLICE)/7_eco.odb: $(SLICE)/7_eco.inputs.sha | kit
 	@mkdir -p $(SLICE)/logs $(SLICE)/reports
 	CONFIG=flow/trg_slice_eco.cfg.tcl INPUT=$(SLICE)/6_final.odb SPEF=$(SLICE)/6_final.spef \
-	  OUT=$(SLICE)/7_eco.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports \
+	  OUT=$(SLICE)/7_eco.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports NUM_THREADS=$(ECO_THREADS) \
 	  $(TIME) -o $(SLICE)/logs/7_1_eco_repair.time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco.tcl 2>&1 | tee $(SLICE)/logs/7_1_eco_repair.log
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl 2>&1 | tee $(SLICE)/logs/7_1_eco_repair.log
 	CONFIG=flow/trg_slice_eco.cfg.tcl ROUTE_INPUT=$(SLICE)/7_eco.groute.odb ROUTE_ATTEMPT=1 \
-	  OUT=$(SLICE)/7_eco.routed.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports \
+	  OUT=$(SLICE)/7_eco.routed.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports NUM_THREADS=$(ECO_THREADS) \
 	  $(TIME) -o $(SLICE)/logs/7_2_eco_route.time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco_route.tcl 2>&1 | tee $(SLICE)/logs/7_2_eco_route.log
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_route.tcl 2>&1 | tee $(SLICE)/logs/7_2_eco_route.log
 	CONFIG=flow/trg_slice_eco.cfg.tcl FINAL_INPUT=$(SLICE)/7_eco.routed.odb \
-	  OUT=$(SLICE)/7_eco.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports \
+	  OUT=$(SLICE)/7_eco.odb STAGE=7_eco REPORT_DIR=$(SLICE)/reports NUM_THREADS=$(ECO_THREADS) \
 	  $(TIME) -o $(SLICE)/logs/7_3_eco_final.time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco_final.tcl 2>&1 | tee $(SLICE)/logs/7_3_eco_final.log
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_final.tcl 2>&1 | tee $(SLICE)/logs/7_3_eco_final.log
 	test -f $@
 
 $(SLICE)/7_eco.def $(SLICE)/7_eco.v $(SLICE)/7_eco.spef: $(SLICE)/7_eco.odb
@@ -74,9 +83,9 @@ SLICE_ECO_VIEW_INPUTS := $(SLICE)/7_eco.odb $(SLICE)/7_eco.spef flow/slice_views
 $(SLICE)/views_eco/trg_slice_%.lib: $(SLICE_ECO_VIEW_INPUTS) | kit
 	@mkdir -p $(SLICE)/views_eco $(SLICE)/logs
 	CONFIG=flow/trg_slice.cfg.tcl CORNER=$* INPUT=$(SLICE)/7_eco.odb SPEF=$(SLICE)/7_eco.spef \
-	  OUT_DIR=$(SLICE)/views_eco \
+	  OUT_DIR=$(SLICE)/views_eco NUM_THREADS=$(ECO_THREADS) \
 	  $(TIME) -o $(SLICE)/logs/views_eco_$*.time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/slice_views.tcl \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/slice_views.tcl \
 	  2>&1 | tee $(SLICE)/logs/views_eco_$*.log
 	test -f $@
 

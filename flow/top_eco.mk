@@ -12,31 +12,39 @@ TOP_ECO_SDC   := $(TOP_SDC) constraints/saltarello_trg_eco_common.sdc constraint
 TOP_ECO_TCL   := flow/top_eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_figures.tcl \
                  flow/top_clock_nets.tcl flow/saltarello_trg_eco.cfg.tcl $(TOP_OPEN)
 TOP_ECO_ENV   := CONFIG=flow/saltarello_trg_eco.cfg.tcl BLOCK_VIEWS=$(TOP_ECO_VIEWS) \
-                 STAGE=7_eco REPORT_DIR=$(TOP)/reports
+                 STAGE=7_eco REPORT_DIR=$(TOP)/reports NUM_THREADS=$(ECO_THREADS)
 
 # ----------------------------------------------------------------------------
 # Repair, route and final files
 # ----------------------------------------------------------------------------
 
+# As for the slice, the routed base revision enters through the stamp and
+# is never a prerequisite
+TOP_ECO_BASE  := $(TOP)/6_final.odb $(TOP)/6_final.spef
+
 $(TOP)/7_eco.inputs.sha: FORCE | $(SLICE_ECO_VIEWS)
-	@flow/stamp.sh $@ $(TOP_ECO_TCL) $(TOP_ECO_SDC) $(SLICE_ECO_VIEWS) /opt/signoff/sdc.tcl -- NUM_THREADS=$(NUM_THREADS)
+	@for file in $(TOP_ECO_BASE); do \
+	  [ -s $$file ] || { echo "top-eco: the base revision's $$file is missing or empty"; exit 1; }; \
+	done
+	@flow/stamp.sh $@ $(TOP_ECO_BASE) $(TOP_ECO_TCL) $(TOP_ECO_SDC) $(SLICE_ECO_VIEWS) /opt/signoff/sdc.tcl \
+	  -- ECO_THREADS=$(ECO_THREADS)
 
 # Three sessions as for the slice: repair and incremental global route,
 # detailed route (which starts itself again on DRT-1231), then the files,
 # extraction and report. The route and final sessions open the top by
 # top_open.tcl, which reads the ECO slice's views.
-$(TOP)/7_eco.odb: $(TOP)/7_eco.inputs.sha $(TOP)/6_final.odb | kit $(SLICE_ECO_VIEWS)
+$(TOP)/7_eco.odb: $(TOP)/7_eco.inputs.sha | kit $(SLICE_ECO_VIEWS)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ECO_ENV) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef OUT=$(TOP)/7_eco.odb \
 	  $(TIME) -o $(TOP)/logs/7_1_eco_repair.time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/7_1_eco_repair.log
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/7_1_eco_repair.log
 	$(TOP_ECO_ENV) OPEN=flow/top_open.tcl ROUTE_INPUT=$(TOP)/7_eco.groute.odb ROUTE_ATTEMPT=1 \
 	  OUT=$(TOP)/7_eco.routed.odb \
 	  $(TIME) -o $(TOP)/logs/7_2_eco_route.time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco_route.tcl 2>&1 | tee $(TOP)/logs/7_2_eco_route.log
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_route.tcl 2>&1 | tee $(TOP)/logs/7_2_eco_route.log
 	$(TOP_ECO_ENV) OPEN=flow/top_open.tcl FINAL_INPUT=$(TOP)/7_eco.routed.odb OUT=$(TOP)/7_eco.odb \
 	  $(TIME) -o $(TOP)/logs/7_3_eco_final.time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/eco_final.tcl 2>&1 | tee $(TOP)/logs/7_3_eco_final.log
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_final.tcl 2>&1 | tee $(TOP)/logs/7_3_eco_final.log
 	test -f $@
 
 $(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef: $(TOP)/7_eco.odb
