@@ -173,21 +173,34 @@ Make `build/` a link to a cache folder before a long run.
 | `make slice-final` | the slice to GDS (`build/trg_slice/6_final.*`) |
 | `make slice-views` | the slice's LEF, Liberty per corner, netlist and SPEF for the top |
 | `make top-place` | the top through placement with the slice's views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make signoff` | both revisions from a clean checkout: every level to GDS and through its production ECO, the sign-off command at each level of each revision, then the project's own checks on each (`REVISIONS=base` for the base revision alone) |
 | `make slice-eco` | the production stepping's ECO of the routed slice (`build/trg_slice/7_eco.*`) and its report |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and a stand-alone SDC per mode and corner of both routed levels (`build/handoff/`; `HANDOFF_REVISION=eco` for the ECO files) |
 | `make handoff-check` | fails the hand-off folder on a missing or empty file, a Liberty view not named for its corner, or an SDC that does not read on its own |
 | `make slice-eco-views` | the ECO slice's LEF, Liberty per corner, netlist and SPEF in `build/views_eco` |
 | `make top-eco` | the production stepping's ECO of the routed top on the ECO slice's views (`build/saltarello_trg/7_eco.*`) and its report |
 | `make own-checks` | the project's own checks on what the build holds |
+| `make own-signoff-eco` | the own checks of the final layouts on the ECO revision with the production SDCs (`build/own_eco`), and the check that the ECO moved no macro |
 | `make own-fails` | shows that each own check fails on its planted fault, and that the netlist ordering script stops on a bad netlist |
+
+`make signoff` runs in three steps. The slice is built first, with the
+top's synthesis beside it. The slice's sign-off, its ECO and the ECO's
+sign-off then run beside the top's base stages. Once the top is routed, its
+sign-off runs beside its ECO, and the top's ECO is signed off last. The top's
+stages run at NUM_THREADS (TOP_ROUTE_THREADS in detailed route and repair)
+and the slice's sign-off at SIGNOFF_JOBS. The ECO stages and the slice ECO's
+sign-off run at ECO_THREADS, 4 by default, and each top's sign-off at
+TOP_ROUTE_THREADS. Each level's verdict goes to `build/signoff.status`, and a
+level that no step reached is marked FAIL there.
 
 The project's own checks cover what `signoff` does not measure: a four-state
 reset simulation, a scan shift, capture and second shift through every chain
 with `scan_en` changed 9.41 ns before the next clock edge, clock slew at every
 clock pin, flat timing across the hierarchy, and the floorplan, channel, SLVT,
-latency and hold-buffer targets. Where `signoff` itself cannot serve, a
-pending row starting with `tool:` says so; there is none at present.
+latency and hold-buffer targets. On the ECO revision they also compare every
+macro's master, origin and orientation with the base layout. Where `signoff`
+itself cannot serve, a pending row starting with `tool:` says so; there is
+none at present.
 
 ## Layout
 
