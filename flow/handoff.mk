@@ -41,10 +41,8 @@ HANDOFF_SDC_eco_trg_slice_shift        := constraints/trg_slice_eco_shift.sdc
 HANDOFF_SDC_base_saltarello_trg_func   := constraints/saltarello_trg.sdc
 HANDOFF_SDC_base_saltarello_trg_shift  := constraints/saltarello_trg_shift.sdc
 
-# The top has no production constraints of its own yet, so its ECO revision
-# is timed with the base ones
-HANDOFF_SDC_eco_saltarello_trg_func    := constraints/saltarello_trg.sdc
-HANDOFF_SDC_eco_saltarello_trg_shift   := constraints/saltarello_trg_shift.sdc
+HANDOFF_SDC_eco_saltarello_trg_func    := constraints/saltarello_trg_eco_func.sdc
+HANDOFF_SDC_eco_saltarello_trg_shift   := constraints/saltarello_trg_eco_shift.sdc
 
 # The top times its slices with the slice views of the same hand-off
 HANDOFF_BLOCK_trg_slice           :=
