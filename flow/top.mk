@@ -91,7 +91,10 @@ $(TOP)/5_4_route_repair.odb: export REPAIR_ROUND = 1
 $(TOP)/5_5_route_repair.odb: export REPAIR_ROUND = 2
 $(TOP)/5_6_route_repair.odb: export REPAIR_ROUND = 3
 $(TOP)/5_7_route_repair.odb: export REPAIR_ROUND = 4
-$(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_7_route_repair.odb,$(TOP_FAST_VIEWS)))
+# Ingress registers left late of the port mean by the tree move to a
+# nearer leaf, after the last round so that its arrivals are extracted
+$(eval $(call top_stage,5_8_clock_sinks,flow/top_clock_sinks.tcl,$(TOP)/5_7_route_repair.odb,$(TOP_ROUTE_REPAIR),$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,6_final,flow/top_final.tcl,$(TOP)/5_8_clock_sinks.odb,$(TOP_FAST_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -133,7 +136,7 @@ top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place:     $(TOP)/3_4_detail_place.odb $(TOP)/saltarello_trg_place.png
 top-cts:       $(TOP)/4_1_cts.odb
-top-route:     $(TOP)/5_7_route_repair.odb
+top-route:     $(TOP)/5_8_clock_sinks.odb
 top-final:     $(TOP)/6_final.gds $(TOP)/saltarello_trg_final.png
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 
