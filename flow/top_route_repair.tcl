@@ -708,6 +708,11 @@ if {$repair_round == 3} {
         set target [expr {$ingress_mean + ($late - $port_late_limit) / $share}]
         lassign [delay_ahead $south_input $ingress_pins $target] added after
         set port_mean [mean_arrival $all_pins]
+        # The latest register may sit on the ingress tree and move with it
+        set latest 0.0
+        foreach pin $all_pins {
+            set latest [expr {max($latest, [pin_arrival $pin])}]
+        }
         puts [format "ports: ingress tree from %.1f to %.1f ps with %d delay buffers, mean now %.1f ps, latest %.1f ps after it" \
             $ingress_mean $after $added $port_mean [expr {$latest - $port_mean}]]
     }
