@@ -52,7 +52,16 @@ set_load 4 [all_outputs]
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set smp_clock [at_mean_arrival clk_smp]
+
+# A flat run of both levels names the top's reference registers itself,
+# since the slices' registers would otherwise set the mean
+proc port_clock {clock} {
+    if {[info exists ::port_reference]} {
+        return [list -clock $clock -reference_pin [dict get $::port_reference $clock]]
+    }
+    return [at_mean_arrival $clock]
+}
+set smp_clock [port_clock clk_smp]
 
 set sample_inputs [get_ports {smp_valid[*] smp_data[*]}]
 set_input_delay {*}$smp_clock -max 376 $sample_inputs
@@ -69,7 +78,7 @@ set_output_delay {*}$smp_clock -min 0   $trigger_outputs
 # Register clock interface
 # ----------------------------------------------------------------------------
 
-set reg_clock [at_mean_arrival clk_reg]
+set reg_clock [port_clock clk_reg]
 
 set register_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]

@@ -56,6 +56,59 @@ if {[catch {missing_parasitics} result]} {
 lassign $result missing partial
 
 # ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the top's own
+# registers, which sign-off reads with the slices as Liberty models. Here
+# the slices' registers would outweigh them, so the SDC is read again with
+# the top's register nearest that mean, midway between early and late
+# arrival, as each clock's reference. In shift mode the timer passes no
+# edge through the clock gates, which would take their registers out of the
+# mean. Sign-off keeps one reference register for both modes (run C8), so
+# scan_en is held at 0 while it is found and the mode's SDC sets it after.
+if {[get_ports -quiet scan_en] ne ""} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+set port_reference {}
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach instance $instances {
+            if {[string first $instance/ $name] == 0} {
+                set inside 1
+            }
+        }
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$inside || ![string is double -strict $late] || ![string is double -strict $early]
+            || abs($late) > 1e6 || abs($early) > 1e6} {
+            continue
+        }
+        dict set arrivals $name [expr {($late + $early) / 2.0}]
+    }
+    if {![dict size $arrivals]} {
+        puts "flat_timing: FAIL, no register of the top on $clock"
+        exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest ""
+    dict for {name arrival} $arrivals {
+        if {$nearest eq "" || abs($arrival - $mean) < $distance} {
+            set nearest  $name
+            set distance [expr {abs($arrival - $mean)}]
+        }
+    }
+    dict set port_reference $clock $nearest
+    puts [format "Port reference of %s: %s, mean of %d top registers %.1f ps" \
+        $clock $nearest [dict size $arrivals] $mean]
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 
