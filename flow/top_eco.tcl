@@ -122,6 +122,50 @@ if {[setup_slack] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
 }
 
+# Hold repair leaves the inputs trg_arm and trg_holdoff into u_record_out
+# short of hold at FF (run C8t: -3.7 ps with 10 ps, RSZ-0064), though their
+# setup slack is 103 ps. One hold cell at the register's pin mends each: it
+# is inserted, then sized up while the pin still misses the margin and its
+# setup slack stays above the floor.
+set mend_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set mend_setup_floor 20.0
+set mend_count 0
+unset_dont_use $hold_cells
+# The paths are read out first, since an inserted cell invalidates them
+set mend_pins {}
+foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $eco_hold_margin \
+                  -group_path_count 50 -endpoint_path_count 1] {
+    lappend mend_pins [get_full_name [get_property $path endpoint]]
+}
+foreach name $mend_pins {
+    if {[get_property [get_pins $name] slack_max] < $mend_setup_floor + 10.0} {
+        continue
+    }
+    incr mend_count
+    set buffer hold_mend_$mend_count
+    if {[catch {insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+                    -load_pins [get_pins $name] -buffer_cell [lindex $mend_cells 0] \
+                    -buffer_name $buffer -net_name ${buffer}_net} message]} {
+        puts "eco: $name not mended: $message"
+        continue
+    }
+    set chosen [lindex $mend_cells 0]
+    foreach cell [lrange $mend_cells 1 end] {
+        if {[get_property [get_pins $name] slack_min] >= $eco_hold_margin} {
+            break
+        }
+        replace_cell [get_cells $buffer] $cell
+        if {[get_property [get_pins $name] slack_max] < $mend_setup_floor} {
+            replace_cell [get_cells $buffer] $chosen
+            break
+        }
+        set chosen $cell
+    }
+    puts [format "eco: %s mended with %s, hold %.1f ps, setup %.1f ps" $name $chosen \
+        [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+}
+set_dont_use $hold_cells
+
 set repaired [eco_figures $slew_limit $slew_target]
 print_figures repaired $repaired
 
