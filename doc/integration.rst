@@ -79,17 +79,15 @@ arrival for each corner to place its own launch and capture edges. The
 budget is the delay outside the block, and the block meets its paths in the
 rest of the period less 28 ps of setup uncertainty. Every minimum delay is 0.
 
-The table below gives the mean arrival measured on the routed top of run C5
-with the sign-off command's extraction (``make own-clock-reference``). The
-clock structure of run T12 moves it, and the figures will be measured again
-on the released layout.
+The table below gives the mean arrival measured on the routed top of run
+C8t with the sign-off command's extraction (``make own-clock-reference``).
 
-.. table:: Mean clock arrival at the top's registers, run C5
+.. table:: Mean clock arrival at the top's registers, run C8t
 
    =========== ========= ========= =========
    Clock       SS        TT        FF
    =========== ========= ========= =========
-   ``clk_smp`` 394.4 ps  302.1 ps  249.3 ps
+   ``clk_smp`` 380.7 ps  287.7 ps  233.9 ps
    ``clk_reg`` 101.7 ps  74.9 ps   59.6 ps
    =========== ========= ========= =========
 
@@ -295,17 +293,20 @@ mean (``clk_reg`` keeps 10 of its 89 registers in run T12).
 11 Not yet delivered
 ====================
 
-The block has been synthesized and placed at both levels. Clock trees,
-routing and sign-off are in progress, so the following are not yet
-delivered:
+The slice's base and production revisions sign off. The top's base layout
+of run C8t passes setup, hold, port skew, LVS and DRC, but comes from a
+continued run rather than one ``make signoff`` from a clean checkout, and
+its hold margin on ``trg_arm`` and ``trg_holdoff`` at FF is under 1 ps. The
+following are not yet delivered:
 
-- the hand-off folder of a layout that signs off (run T12's folder is
-  written, but its top does not sign off yet)
-- the insertion delay for each corner (Saltarello-TRG Specification,
-  section 10.1)
+- the top's production revision, whose ECO misses setup and data slew
+  after its route (run E4)
+- the hand-off folder of a released layout (the folder of runs T12 and C6
+  is described in section 10)
 - the measured static drop at the feed points
+- the insertion delay for each corner (Saltarello-TRG Specification,
+  section 10.1), for which the mean arrivals of section 4 stand in
 - the order and length of the scan chains after stitching
-- the views of the production stepping, after its ECO
 
 Timing that rests on the macros' typical-only views is an estimate until the
 macros have views for each corner.

@@ -58,6 +58,10 @@ area without fill and taps.
    C7    make signoff, clean clone    top route, killed (OOM)   +31.5     0         +11.9    0        0     4,082
    T16   top third round, ingress     fourth round, RSZ-0074    -5.7      n/a       +2.5     n/a      n/a   n/a
    T17   top fourth round, skew       detailed route, cut off   +10.0     n/a       +0.9     n/a      n/a   n/a
+   C8    make signoff, one invocation sign-off, slice PASS      +31.5     0         +11.9    0        0     4,082
+   C8t   top of C8, clock sinks stage sign-off, PASS           +2.3      0         +0.85    0        0     2,695
+   E3    slice production ECO on C8   ECO to GDS, sign-off PASS +31.3     0         +5.8     n/a      0     4,128
+   E4    top production ECO on C8t    ECO to GDS, verdict FAIL  -22.4     n/a       -4.2     n/a      0     n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -94,7 +98,10 @@ shift mode, TNS the final stage's report); its area was not recorded. T14's
 and T15's are their global route stages' reports on T13's placement. C7's
 are its slice's sign-off. T16's are the estimate after its third round, and
 T17's the estimate after its fourth, each on T13's second round; the machine
-was shut down during T17's detailed route.
+was shut down during T17's detailed route. C8's are its slice's sign-off and
+C8t's its top's (the top's own cells), both with extracted parasitics. E3's
+are the sign-off command's with the production constraints (hold at FF
+with 10 ps), and E4's its stage's report after the route.
 
 2 Records
 =========
@@ -121,6 +128,8 @@ was shut down during T17's detailed route.
 * E2: e2_top_eco.rst
 * T13, T14, T15, T16 and T17: t13_top_closure.rst
 * C7: c7_clean_signoff.rst
+* C8 and C8t: c8_clean_signoff.rst
+* E3 and E4: e3_production_eco.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by

@@ -2,19 +2,19 @@ name,figure,value
 saltarello_trg,bench_cycles,3002
 saltarello_trg,bench_edges_per_cycle,8
 saltarello_trg,bench_latency_cycles,13
-saltarello_trg,cell_area_um2,3008.03
+saltarello_trg,cell_area_um2,2695.17
 saltarello_trg,core_area_um2,53658.1
 saltarello_trg,die_area_um2,55808.7
 saltarello_trg,excepted_endpoints,372
 saltarello_trg,exceptions,14
-saltarello_trg,hold_slack_ns,0.014626
+saltarello_trg,hold_slack_ns,0.000853
 saltarello_trg,max_delays_ns,0.941
 saltarello_trg,period_ns,0.941
-saltarello_trg,power_mw,108.005
-saltarello_trg,setup_slack_ns,-0.004861
+saltarello_trg,power_mw,107.269
+saltarello_trg,setup_slack_ns,0.002323
 saltarello_trg,synth_cells,15952
 saltarello_trg,timed_endpoints,11434
-saltarello_trg,wire_length_um,222603
+saltarello_trg,wire_length_um,218241
 trg_slice,bench_cycles,3002
 trg_slice,bench_edges_per_cycle,8
 trg_slice,bench_latency_cycles,13

@@ -12,35 +12,31 @@ controller and for a 512-record buffer read over a register port.
 The channel slice `trg_slice` is hardened once and placed four times under the
 top level `saltarello_trg`.
 
-![The routed channel slice (run C3, rebuilt from a clean checkout)](runs/pictures/trg_slice_routed.png)
+![The routed top level of run C8t: four slices, the record macros on the east edge, the sample bus on the south edge](runs/pictures/saltarello_trg_c8t_routed.png)
 
-![The routed top level of run T12, with its clock trunk in the centre channel](runs/pictures/saltarello_trg_t12_routed.png)
+![The routed channel slice (run C3; runs C6 to C8 rebuilt the same layout)](runs/pictures/trg_slice_routed.png)
 
-![The routed top level from one uninterrupted make signoff (run C5)](runs/pictures/saltarello_trg_c5_routed.png)
+The design is **not signed off**, and release 1.0 is not declared. The last
+`make signoff` from a clean checkout is run C8 (commit 82a0e3b,
+`runs/c8_clean_signoff.rst`, 11,853 s at NUM_THREADS=8). The slice signed
+off (`SIGNOFF PASS trg_slice`, 28 passed). The top passed setup (+2.4 ps at
+SS), hold (+0.76 ps at FF), LVS, DRC, data slew, drop and the function
+checks, and failed on port skew alone (62.9 ps at SS against 47.05 ps, two
+ingress registers on a distant leaf) besides two stale pending rows and the
+recorded cell area. Run C8t took C8's routed top through the stage that
+commit 7e0f873 adds, which moves those two registers to a nearer leaf, and
+then the final stage, GDS and sign-off, which ends `SIGNOFF PASS
+saltarello_trg` (28 passed, setup +2.3 ps at SS, hold +0.85 ps at FF). C8t
+is not a clean run, so the closure target still wants one `make signoff` at
+one commit.
 
-The design is **not signed off**. The last complete `make signoff` from a
-clean checkout is run C5 (commit 61ca37a, `runs/c5_clean_signoff.rst`,
-15,488 s at NUM_THREADS=8): the slice passed (`SIGNOFF PASS trg_slice`, 28
-passed) and the top failed with 26 checks passing (setup -4.9 ps at SS,
-port skew 56.8 ps at SS against 47.05 ps, one data pin at 161.4 ps). Run C6
-(commit 8c24341, `runs/c6_clean_signoff.rst`) signed the slice off again
-with its clock-slew fix of run T11 (worst clock pin 64.5 ps at SS, was
-91.0 ps), and stopped in the top's tree stage on two tree buffers over a
-slice. Run T12 (`runs/t12_top_hold_cause.rst`) counts the top's hold
-buffers by cause and rebuilds the top's clock structure around them:
-the ingress and event registers get trees balanced ahead of the slices,
-the record macros get their own clock buffers higher in the tree, and
-hold repair may use the kit's hold buffers. At global route on C6's
-placement T12 carries 1,630 hold buffers, 6.27% of the top's cell area,
-against 9.61% in T10 and 13.68% in C5 at the same stage. T12's full top, run on C6's
-placement and slice from its tree stage (not a `make signoff`), passes the
-sign-off's port skew and data slew, which C5 missed, and misses setup by
-15.6 ps at SS (7 endpoints), LVS on one n-well without a tap in the centre
-channel's repeater slot, and the own clock-slew check on one repeater input
-(95.7 ps). The slice's production ECO (run E1,
-`runs/e1_slice_eco.rst`) signs off (`SIGNOFF PASS trg_slice_eco`, 28
-passed) on C5's routed slice. `signoff/pending` lists every open item with
-its figure.
+The production stepping's ECO signs off on the slice (run E3,
+`runs/e3_production_eco.rst`: `SIGNOFF PASS trg_slice_eco`, 29 passed,
+hold +5.8 ps at FF with 10 ps, 614 cells changed, 1.92%). The top's ECO
+(run E4) stops on its own verdict: after its route, setup -22.4 ps at SS,
+hold -4.2 ps at FF with 10 ps and two data nets over 120 ps. Commit 32d8141
+mends the hold miss, and a second ECO round on the routed wires is still to
+be written. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -51,28 +47,28 @@ measured it. The runs are described in `runs/runs.rst`.
 |---|---|---|---|
 | Edges per channel per cycle | at least 8 | 8.000 | F1, bench workload |
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
-| Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (extracted); C5 +34.4 ps | C6, C5 |
-| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (extracted) | C6, C5 |
-| Top setup at SS | WNS >= 0 | -15.6 ps (extracted, 7 endpoints, -54.3 ps in all); C5 -4.9 ps (1 endpoint) | T12, C5 |
-| Top hold | WNS >= 0 | met at every corner (flow extraction +9.9 ps at FF); C5 +14.6 ps at FF | T12, C5 |
-| Flat timing across the hierarchy | WNS >= 0 | setup -15.6 ps at SS func (the top's path); C5 setup -4.9 ps, hold +3.0 ps at FF | T12, C5, own check |
+| Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (sign-off, extracted) | C8 (also C6, C7) |
+| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (sign-off, extracted) | C8 |
+| Top setup at SS | WNS >= 0 | +2.3 ps (sign-off; C8 +2.4 ps); T13 -5.8 ps, C5 -4.9 ps | C8t, C8 |
+| Top hold | WNS >= 0 | +0.85 ps at FF (sign-off, `trg_arm` into `u_record_out.arm`; C8 +0.76 ps); T13 -5.5 ps | C8t, C8 |
+| Flat timing across the hierarchy | WNS >= 0 | setup +2.4 ps at SS, hold +0.8 ps at FF with the check of commit c3d5386; -3.3 ps at FF with the check of C8's commit, whose port reference the slices' registers set | C8, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
-| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps at SS (C5 91.0 ps); top 95.7 ps at SS on one repeater input, 1 pin over at every corner (C5 94.8 ps) | C6, T12, own check |
-| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps, 1 pin over | T12, C5 |
+| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps, top 77.7 ps at SS (T12 95.7 ps, C5 94.8 ps) | C8, C8t, own check |
+| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C8, C8t |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Slice die area | 8,540 to 8,980 um2 | 8,823 um2 | C6, sign-off goals |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.403%, VSS 0.411% (C3); VSS 0.585% in the rebuild C2 | C3, C2 |
 | Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | C5, T9 |
-| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check); C5 56.8 ps at SS | T12, C5 |
-| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C6 |
-| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 25,498 routed | T1, C5 |
+| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check); C8 62.9 ps at SS on 2 of 585 registers, T13 54.3 ps | C8t, C8 |
+| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C8 |
+| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,587 routed without fill and taps | C8 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
-| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | hold +5.9 ps at FF, no data net over 120 ps, 613 cells changed (1.92% of 31,972), setup +34.6 ps at SS | E1 |
-| Hold buffers after the ECO | under 8% of cell area | slice 3.91% after its ECO (3.19% before); top 6.89% after its ECO (6.98% before; C5 16.4%) | E1, E2, T12, C5, own check |
-| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | hold +8.2 ps at FF, 1 data net at 120.1 ps (65 over 120 ps before), setup -3.5 ps at SS (-15.6 ps before), 361 cells changed (1.76% of 20,496); the stage's verdict fails | E2 |
+| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco`: hold +5.8 ps at FF, no data net over 120 ps, 614 cells changed (1.92% of 31,968), setup +31.3 ps at SS | E3 (E1 before) |
+| Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.91% after its ECO); top 7.21% with 2 endpoints under +5 ps (7.12% after its ECO's route; C5 16.4%) | C8t, E3, E4, own check |
+| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | after its route: hold -4.2 ps at FF, 2 data nets over 120 ps (149.4 ps; 68 before), setup -22.4 ps at SS (+2.3 ps before), 354 cells changed (1.72% of 20,587); the stage's verdict fails | E4 (E2 before) |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -93,7 +89,13 @@ on C5's routed slice, with the scripts of the commit that records it
 (`runs/e1_slice_eco.rst`). Run E2 is the same ECO on C6's slice and the
 top's ECO on T12's routed top with the ECO slice's views, the stages'
 recipes run directly on copies of C6's and T12's final files with the
-scripts of the commit that records it (`runs/e2_top_eco.rst`).
+scripts of the commit that records it (`runs/e2_top_eco.rst`). Run C8 is `make signoff` in a clean clone of
+commit 82a0e3b, in one invocation. Run C8t is C8's top from its fourth
+repair round on, with the files of commit 7e0f873 in a copy of C8's build
+folder; its own flat check ran with the script of commit c3d5386. Runs E3
+and E4 are the production ECO of C8's slice (files of commit 8c5a10a) and
+of C8t's top (files of commit 7e0f873), made by their make targets in
+copies of those build folders (`runs/e3_production_eco.rst`).
 
 ## Status
 
@@ -113,45 +115,33 @@ needs a reason from a report, a review or a failing test.
 
 The top is routed with no router violation, streamed to GDS, and passes
 DRC, LVS (metal traced to pins), static drop, power, equivalence,
-gate-level simulation, coverage and mutants in run C5; its own scan-shift
-check passes on the final netlists. The routed top is repaired in three
-rounds (`flow/top_route_repair.tcl`), each with an incremental route that
-runs in a session of its own (`flow/top_route_finish.tcl`): clock
-repeaters and balance; setup and hold on the extracted clock; then, on the
-second round's extracted wires, delay buffers ahead of leaves whose port
-registers are early, data-slew, setup and hold repair (C5: setup -4.9 ps,
-hold +14.6 ps at FF; run T9 on C3's top: setup -30.4 to -8.1 ps, hold
--10.7 to +14.3 ps at FF).
+gate-level simulation, coverage, mutants, setup and hold in run C8; its own
+scan-shift check passes on the final netlists. The routed top is repaired
+in four rounds (`flow/top_route_repair.tcl`) and one stage for late clock
+sinks (`flow/top_clock_sinks.tcl`), each with an incremental route in a
+session of its own (`flow/top_route_finish.tcl`): clock repeaters and
+balance; setup and hold on the extracted clock; the port registers' tree,
+data slew, setup and hold on the second round's extracted wires; useful
+skew, setup and hold on the third's; and ingress registers on distant
+leaves.
 
-Open in C5: the top's last setup path (-4.9 ps), its port skew (56.8 ps at
-SS and 50.2 ps at TT, 32 of 585 port registers, worst an ingress register
-clocked late), one data pin at 161.4 ps, one clock pin over 80 ps at every
-corner (94.8 ps at SS, on a clock net across slice 1), its hold-buffer
-share (16.4% of its cell area against 8% after the ECO), and the top's ECO
-with the production stepping's limits. The slice's clock slew closed in
-run C6 (64.5 ps at SS). Run T10 (`runs/t10_top_clock_trunk.rst`) gives the
-ingress registers a tree of their own and carries the sample clock across
-the centre channel on a fixed repeater, so that no clock net crosses the
-slices. Run T12 (`runs/t12_top_hold_cause.rst`) found that the hold buffers
-come from the ingress registers clocked after the input ports' reference,
-the record macros clocked after the registers that write them, and the
-repair margin on scan hops and slice outputs, and changes the tree stage
-accordingly. Its full top on C6's placement reached the repair rounds in
-this commit's runs; what it measured is in its record. Repeaters ahead of
-the clock gates in the tree stage (run T8b) lengthened the top's global
-route by 16% and were not adopted (`runs/t7_t8_top_margin_and_tree.rst`).
+The top's clock structure and its repair rounds are recorded in runs T10
+to T17 and C8. Run T12 found the cause of the hold buffers (ingress
+registers clocked after the input ports' reference, record macros clocked
+after the registers that write them, and the repair margin on scan hops
+and slice outputs), which took them from 16.4% of the top's cell area in C5
+to 7.2%. The third repair round lifts the ingress tree toward the port
+mean, the fourth gives the last setup endpoints useful skew, and stage
+`5_8_clock_sinks` moves ingress registers that the tree left on a distant
+leaf. Open at the top: a clean `make signoff` with that stage, the hold
+margin of under 1 ps on `trg_arm` and `trg_holdoff` at FF, and the top's
+ECO revision (section 2 of its record).
 
-`make signoff` from a clean checkout ran without a stop in run C5 (commit
-61ca37a, 15,488 s at NUM_THREADS=8, with trials sharing the machine). Its
-status file reads `SIGNOFF PASS` for the slice, `SIGNOFF FAIL` for the top
-and FAIL for the own checks (clock slew at both levels, flat setup at SS).
-Run C4 (commit 7888ce6, `runs/c4_clean_signoff.rst`) needed three
-invocations and two make-file fixes (28fc7e2, 97ed34d), and its status file
-counted the top's exit status, which is now its verdict line (bd75c85).
-Earlier attempts (C1, C2, C3) stopped in the top's tree stage, in its
-detailed route and in its second repair round, and the later run C6
-(commit 8c24341) in the top's tree stage after 5,738 s, with the slice
-signed off.
+`make signoff` from a clean checkout ran without a stop in runs C5 (commit
+61ca37a) and C8 (commit 82a0e3b, 11,853 s, alone on the machine but for
+the slice's ECO). Run C7 lost its top's detailed route to the kernel's
+out-of-memory kill beside trial runs, and the earlier attempts (C1 to C4,
+C6) stopped in the top's tree stage, detailed route or repair rounds.
 
 Synthesis now gives one netlist for one RTL (`flow/canon_netlist.py`
 numbers the unnamed nets in a fixed order; five syntheses of the slice gave
