@@ -96,5 +96,9 @@ fix and has not been written.
 E3 and E4 ran in copies of C8's build folders, not in ``make signoff``; the
 make target that runs them there (commit 149e92b) has not yet run from a
 clean checkout. The own checks of the ECO revision (``make own-signoff-eco``)
-ran on neither level, since the top's ECO did not reach its GDS. The flat
+ran on neither level, since the top's ECO did not reach its GDS. Only the
+macro comparison ran, on E3's slice and on the database that E4's final
+session wrote before its verdict (``7_eco_failed.odb``): the slice's two
+macros and the top's six (four slices and two record macros) are in place,
+and its planted fault (a record macro moved) fails as it should. The flat
 timing of the top with four ECO slices was not run.
