@@ -4,7 +4,7 @@
    ============================================================================
 
 ===========================================
-Runs E3 and E4: Production ECO on C8
+Runs E3 to E5d: Production ECO on C8
 ===========================================
 
 Run E3 is the slice's production ECO (10 ps hold uncertainty, 120 ps data
@@ -12,7 +12,9 @@ slew) on run C8's routed slice, made by ``make signoff-slice-eco
 NUM_THREADS=8 ECO_THREADS=4`` in a copy of C8's build folder with the files
 of commit 8c5a10a, beside C8's top. Run E4 is the top's production ECO
 (``make top-eco``, same settings) on run C8t's routed top, with E3's slice
-views, in C8t's build folder at commit 7e0f873.
+views, in C8t's build folder at commit 7e0f873. Run E5 repeats E4 with the
+hold mend, and runs E5b and E5c pass the same script again over its routed
+result.
 
 1 Run E3, slice
 ===============
@@ -78,8 +80,8 @@ hand took it to +5.3 ps on the estimate, with 75.0 ps of setup left.
 Commit 32d8141 adds that mend to the ECO: each hold endpoint left under the
 margin gets one hold cell at its pin, sized up from HB1 while setup keeps
 20 ps. The ECO's repair session with it reads hold +6.4 ps at FF before the
-route (``u_record_out.arm`` +12.4 ps, ``holdoff`` +11.5 ps). Its route was
-not run.
+route (``u_record_out.arm`` +12.4 ps, ``holdoff`` +11.5 ps), and run E5
+routes it.
 
 Second, the slew repair's new nets are estimated from placement, and the
 route made some longer. Setup at SS after the route misses on
@@ -88,15 +90,98 @@ route made some longer. Setup at SS after the route misses on
 end over 120 ps (149.4 ps). Run E2 on T12's top saw the same pattern
 (setup -3.5 ps, one net at 120.1 ps). A second repair round on the routed
 ECO's extracted wires, as the base flow's repair rounds do, is the planned
-fix and has not been written.
+fix, tried by hand in runs E5b and E5c below and not yet a make stage.
 
-3 Not run or not checked
+3 Run E5, top with the hold mend
+===============================
+
+Run E5 repeats E4 with the top ECO script of commit 32d8141 (``make
+top-eco`` in the same folder, 1,608 s of route at 4 threads). The mend
+holds through the route, and setup and slew miss as in E4:
+
+.. code-block:: text
+
+   Figure                                   Before   Repaired     Routed
+   ---------------------------------------------------------------------
+   Hold WNS at FF, 10 ps (ps)                 -3.7        6.4        6.4
+   Hold WNS at TT, 10 ps (ps)                  6.7       11.6       11.4
+   Setup WNS at SS (ps)                        2.3        2.4      -21.2
+   Worst data slew (ps)                      141.3      121.4      146.3
+   Data nets over 120 ps                        68          1          2
+   Hold buffers, % of cell area               7.21       7.13       7.13
+
+   Error: eco_final.tcl, 190 ECO result misses: 8 data pins over 120 ps, setup at SS -21.2 ps
+
+The pins over 120 ps after the route are ``u_cross.u_boolean._7100_/A``
+(146.3 ps), ``place5526/A`` (139.4 ps) and six pins of ``u_cross`` at
+123.8 ps. Both worst nets read well under the limit on the repair's
+estimate and over it once routed through the north strip, where the
+slices' buses and the trigger logic share the tracks.
+
+A second pass of the same script on E5's routed and extracted result (its
+three sessions run by hand at 8 threads, run E5b) repaired those nets on
+their routed wires, and the route again took back the setup that the
+estimate showed:
+
+.. code-block:: text
+
+   Figure                                   Before   Repaired     Routed
+   ---------------------------------------------------------------------
+   Hold WNS at FF, 10 ps (ps)                  6.4        6.4        6.4
+   Setup WNS at SS (ps)                      -21.2        4.0      -18.2
+   Worst data slew (ps)                      146.3      107.9      111.2
+   Data nets over 120 ps                         2          0          0
+   Hold buffers, % of cell area               7.13       7.11       7.11
+
+   Error: eco_final.tcl, 190 ECO result misses: setup at SS -18.2 ps
+
+It added 45 cells and resized 6 (52 changes against the first pass's
+database, about 408 in all against the base, 2.0% of its cells). Slew and
+hold now meet the production figures. Setup reads about 22 ps worse after
+each route than on the repair's placement estimate of the nets it touched,
+on the ``u_cross.u_boolean.fire`` paths, whose nets run through the north
+strip. The estimate, not the repair, is short: a setup margin that covers
+that gap, or parasitics from the incremental global route in place of the
+placement estimate, is the next step.
+
+A third pass (run E5c), with the setup margin of the ECO raised from 5 to
+25 ps in a scratch copy of ``flow/saltarello_trg_eco.cfg.tcl`` that was not
+committed, resized 18 cells (14 of them in flavour only) and added 5. The
+repair reached +4.7 ps on the estimate, not its margin, and the route left:
+
+.. code-block:: text
+
+   Setup WNS at SS (ps)                      -18.2        4.7       -8.4
+   Hold WNS at FF, 10 ps (ps)                  6.4        6.4        6.4
+   Worst data slew (ps)                      111.2      107.9      108.8
+
+   scan_out[18] (output)                 944.62  953.06   -8.44 (VIOLATED)
+   u_cross.u_boolean.fire[28]/D (SDFHx1_ASAP7_75t_L) 1250.09 1246.78    3.31 (MET)
+
+The ``fire`` paths now pass, and the worst endpoint is the output
+``scan_out[18]`` in functional mode, against its 376 ps budget.
+
+A fourth pass on E5c's result (run E5d, same margin) stopped in its first
+setup iteration on ``scan_out[18]``::
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -8.439 |    -5238.0 |       -8.4 |     18 | scan_out[18]
+   Signal 11 received
+
+so E5c (setup -8.4 ps at SS, hold +6.4 ps at FF, no data net over 120 ps,
+about 432 cells changed against the base, 2.1%) is the best top ECO so far.
+None of these passes was signed off. Making the passes a stage of the flow
+(repair on the extracted wires until setup holds after the route, as the
+base flow's rounds do), with the output budget of ``scan_out[18]`` read at
+its cause, is the open work of the top's production revision.
+
+4 Not run or not checked
 ========================
 
 E3 and E4 ran in copies of C8's build folders, not in ``make signoff``; the
 make target that runs them there (commit 149e92b) has not yet run from a
-clean checkout. The own checks of the ECO revision (``make own-signoff-eco``)
-ran on neither level, since the top's ECO did not reach its GDS. Only the
+clean checkout. Runs E5b to E5d ran the ECO's three sessions by hand, not through make.
+The own checks of the ECO revision (``make own-signoff-eco``) ran on
+neither level, since the top's ECO did not reach its GDS. Only the
 macro comparison ran, on E3's slice and on the database that E4's final
 session wrote before its verdict (``7_eco_failed.odb``): the slice's two
 macros and the top's six (four slices and two record macros) are in place,

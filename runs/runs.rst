@@ -61,7 +61,11 @@ area without fill and taps.
    C8    make signoff, one invocation sign-off, slice PASS      +31.5     0         +11.9    0        0     4,082
    C8t   top of C8, clock sinks stage sign-off, PASS           +2.3      0         +0.85    0        0     2,695
    E3    slice production ECO on C8   ECO to GDS, sign-off PASS +31.3     0         +5.8     n/a      0     4,128
-   E4    top production ECO on C8t    ECO to GDS, verdict FAIL  -22.4     n/a       -4.2     n/a      0     n/a
+   E4    top production ECO on C8t    ECO route, verdict FAIL   -22.4     n/a       -4.2     n/a      0     n/a
+   E5    top ECO with the hold mend   ECO route, verdict FAIL   -21.2     n/a       +6.4     n/a      0     n/a
+   E5b   E5's second pass             ECO route, verdict FAIL   -18.2     n/a       +6.4     n/a      0     n/a
+   E5c   third pass, setup margin 25  ECO route, verdict FAIL   -8.4      n/a       +6.4     n/a      0     n/a
+   E5d   fourth pass                  ECO repair, signal 11     n/a       n/a       n/a      n/a      n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -101,7 +105,8 @@ T17's the estimate after its fourth, each on T13's second round; the machine
 was shut down during T17's detailed route. C8's are its slice's sign-off and
 C8t's its top's (the top's own cells), both with extracted parasitics. E3's
 are the sign-off command's with the production constraints (hold at FF
-with 10 ps), and E4's its stage's report after the route.
+with 10 ps), and E4's, E5's, E5b's and E5c's their stage's report after the
+route (hold at FF with 10 ps).
 
 2 Records
 =========
@@ -129,7 +134,7 @@ with 10 ps), and E4's its stage's report after the route.
 * T13, T14, T15, T16 and T17: t13_top_closure.rst
 * C7: c7_clean_signoff.rst
 * C8 and C8t: c8_clean_signoff.rst
-* E3 and E4: e3_production_eco.rst
+* E3, E4, E5 and E5b to E5d: e3_production_eco.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by

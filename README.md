@@ -33,10 +33,12 @@ one commit.
 The production stepping's ECO signs off on the slice (run E3,
 `runs/e3_production_eco.rst`: `SIGNOFF PASS trg_slice_eco`, 29 passed,
 hold +5.8 ps at FF with 10 ps, 614 cells changed, 1.92%). The top's ECO
-(run E4) stops on its own verdict: after its route, setup -22.4 ps at SS,
-hold -4.2 ps at FF with 10 ps and two data nets over 120 ps. Commit 32d8141
-mends the hold miss, and a second ECO round on the routed wires is still to
-be written. `signoff/pending` lists every open item with its figure.
+stops on its own verdict. With the hold mend of commit 32d8141 (run E5) it
+meets hold (+6.4 ps at FF with 10 ps) but loses setup in its route
+(-21.2 ps at SS) and leaves two data nets over 120 ps. Trial passes of the
+same script on its routed result repaired the slew and reached -8.4 ps of
+setup (runs E5b and E5c); `make top-eco` runs one pass, and the ECO
+revision of the top is not signed off. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -68,7 +70,7 @@ measured it. The runs are described in `runs/runs.rst`.
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
 | Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco`: hold +5.8 ps at FF, no data net over 120 ps, 614 cells changed (1.92% of 31,968), setup +31.3 ps at SS | E3 (E1 before) |
 | Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.91% after its ECO); top 7.21% with 2 endpoints under +5 ps (7.12% after its ECO's route; C5 16.4%) | C8t, E3, E4, own check |
-| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | after its route: hold -4.2 ps at FF, 2 data nets over 120 ps (149.4 ps; 68 before), setup -22.4 ps at SS (+2.3 ps before), 354 cells changed (1.72% of 20,587); the stage's verdict fails | E4 (E2 before) |
+| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | one pass: hold +6.4 ps at FF, 2 data nets over 120 ps (146.3 ps; 68 before), setup -21.2 ps at SS (+2.3 ps before), 356 cells changed (1.73% of 20,587); three passes: no net over 120 ps, setup -8.4 ps, about 432 cells (2.1%); the stage's verdict fails | E5, E5c (E4, E2 before) |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
