@@ -21,8 +21,26 @@ set flow_sdc             constraints/saltarello_trg_eco_flow.sdc
 # of the instances.
 set eco_slew_margin         10
 set eco_hold_margin         5
-set eco_setup_margin        5
 set eco_hold_buffer_percent 3
+
+# The nets that the repair makes or changes are timed on the placement
+# estimate until they are routed. On run E5, the kit's wire figures read
+# those 564 nets 22% short in capacitance (median) and 42% short in wire
+# delay (1,918 ps in sum against 3,277 ps extracted): the ECO's nets are
+# routed around the slices' buses in the north strip and on the lower
+# layers. With resistance and capacitance each taken 1.3 times the kit's,
+# the estimate's wire delay matches the extraction in the mean (+0.1 ps a
+# net), and a long net (over 8 fF) is still off by 5.7 ps (one standard
+# deviation). Setup is repaired to +10 ps where the routed base reads less,
+# which covers that error over a path with about three new long nets.
+set eco_wire_rc_scale       1.3
+set eco_setup_margin        10
+
+# Repairs on the global routes of the ECO's changes, where these miss setup,
+# slew or hold: at most this many rounds, each in a session of its own
+# (about three minutes). Run E10's first two rounds gained 5 ps of setup
+# each on the global routes.
+set eco_route_rounds        4
 
 # ----------------------------------------------------------------------------
 # Limits of the change

@@ -9,7 +9,8 @@
 
 TOP_ECO_VIEWS := build/views_eco
 TOP_ECO_SDC   := $(TOP_SDC) constraints/saltarello_trg_eco_common.sdc constraints/saltarello_trg_eco_flow.sdc
-TOP_ECO_TCL   := flow/top_eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_figures.tcl \
+TOP_ECO_TCL   := flow/top_eco.tcl flow/top_eco_rounds.tcl flow/top_eco_procs.tcl \
+                 flow/eco_route.tcl flow/eco_final.tcl flow/eco_figures.tcl \
                  flow/top_clock_nets.tcl flow/saltarello_trg_eco.cfg.tcl $(TOP_OPEN)
 TOP_ECO_ENV   := CONFIG=flow/saltarello_trg_eco.cfg.tcl BLOCK_VIEWS=$(TOP_ECO_VIEWS) \
                  STAGE=7_eco REPORT_DIR=$(TOP)/reports NUM_THREADS=$(ECO_THREADS)
@@ -29,16 +30,20 @@ $(TOP)/7_eco.inputs.sha: FORCE | $(SLICE_ECO_VIEWS)
 	@flow/stamp.sh $@ $(TOP_ECO_BASE) $(TOP_ECO_TCL) $(TOP_ECO_SDC) $(SLICE_ECO_VIEWS) /opt/signoff/sdc.tcl \
 	  -- ECO_THREADS=$(ECO_THREADS)
 
-# Three sessions as for the slice: repair and incremental global route,
-# detailed route (which starts itself again on DRT-1231), then the files,
-# extraction and report. The route and final sessions open the top by
-# top_open.tcl, which reads the ECO slice's views.
+# Four sessions: repair and incremental global route, then the changes
+# timed and repaired again on their global routes in a fresh session, then
+# as for the slice the detailed route (which starts itself again on
+# DRT-1231) and the files, extraction and report. The route and final
+# sessions open the top by top_open.tcl, which reads the ECO slice's views.
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs.sha | kit $(SLICE_ECO_VIEWS)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ECO_ENV) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef OUT=$(TOP)/7_eco.odb \
 	  $(TIME) -o $(TOP)/logs/7_1_eco_repair.time \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/7_1_eco_repair.log
-	$(TOP_ECO_ENV) OPEN=flow/top_open.tcl ROUTE_INPUT=$(TOP)/7_eco.groute.odb ROUTE_ATTEMPT=1 \
+	$(TOP_ECO_ENV) INPUT=$(TOP)/7_eco.groute.odb SPEF=$(TOP)/6_final.spef OUT=$(TOP)/7_eco.odb \
+	  $(TIME) -o $(TOP)/logs/7_1b_eco_rounds.time \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/top_eco_rounds.tcl 2>&1 | tee $(TOP)/logs/7_1b_eco_rounds.log
+	$(TOP_ECO_ENV) OPEN=flow/top_open.tcl ROUTE_INPUT=$(TOP)/7_eco.rounds.odb ROUTE_ATTEMPT=1 \
 	  OUT=$(TOP)/7_eco.routed.odb \
 	  $(TIME) -o $(TOP)/logs/7_2_eco_route.time \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_route.tcl 2>&1 | tee $(TOP)/logs/7_2_eco_route.log
