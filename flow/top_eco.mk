@@ -9,7 +9,7 @@
 
 TOP_ECO_VIEWS := build/views_eco
 TOP_ECO_SDC   := $(TOP_SDC) constraints/saltarello_trg_eco_common.sdc constraints/saltarello_trg_eco_flow.sdc
-TOP_ECO_TCL   := flow/top_eco.tcl flow/top_eco_rounds.tcl flow/top_eco_procs.tcl \
+TOP_ECO_TCL   := flow/top_eco.tcl flow/top_eco_rounds.tcl flow/top_eco_procs.tcl flow/top_eco_mend.tcl \
                  flow/eco_route.tcl flow/eco_final.tcl flow/eco_figures.tcl \
                  flow/top_clock_nets.tcl flow/saltarello_trg_eco.cfg.tcl $(TOP_OPEN)
 TOP_ECO_ENV   := CONFIG=flow/saltarello_trg_eco.cfg.tcl BLOCK_VIEWS=$(TOP_ECO_VIEWS) \
@@ -30,10 +30,11 @@ $(TOP)/7_eco.inputs.sha: FORCE | $(SLICE_ECO_VIEWS)
 	@flow/stamp.sh $@ $(TOP_ECO_BASE) $(TOP_ECO_TCL) $(TOP_ECO_SDC) $(SLICE_ECO_VIEWS) /opt/signoff/sdc.tcl \
 	  -- ECO_THREADS=$(ECO_THREADS)
 
-# Four sessions: repair and incremental global route, then the changes
-# timed and repaired again on their global routes in a fresh session, then
-# as for the slice the detailed route (which starts itself again on
-# DRT-1231) and the files, extraction and report. The route and final
+# Five sessions: repair and incremental global route, then the changes
+# timed and repaired again on their global routes in a fresh session, the
+# detailed route as for the slice (which starts itself again on DRT-1231),
+# the data slew mended in place where the route made a net longer, and the
+# files, extraction and report. The route and final
 # sessions open the top by top_open.tcl, which reads the ECO slice's views.
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs.sha | kit $(SLICE_ECO_VIEWS)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -47,7 +48,10 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs.sha | kit $(SLICE_ECO_VIEWS)
 	  OUT=$(TOP)/7_eco.routed.odb \
 	  $(TIME) -o $(TOP)/logs/7_2_eco_route.time \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_route.tcl 2>&1 | tee $(TOP)/logs/7_2_eco_route.log
-	$(TOP_ECO_ENV) OPEN=flow/top_open.tcl FINAL_INPUT=$(TOP)/7_eco.routed.odb OUT=$(TOP)/7_eco.odb \
+	$(TOP_ECO_ENV) MEND_INPUT=$(TOP)/7_eco.routed.odb OUT=$(TOP)/7_eco.odb \
+	  $(TIME) -o $(TOP)/logs/7_2b_eco_mend.time \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/top_eco_mend.tcl 2>&1 | tee $(TOP)/logs/7_2b_eco_mend.log
+	$(TOP_ECO_ENV) OPEN=flow/top_open.tcl FINAL_INPUT=$(TOP)/7_eco.mended.odb OUT=$(TOP)/7_eco.odb \
 	  $(TIME) -o $(TOP)/logs/7_3_eco_final.time \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco_final.tcl 2>&1 | tee $(TOP)/logs/7_3_eco_final.log
 	test -f $@
