@@ -264,45 +264,42 @@ written from the mode SDC on the routed layout and is kept only if it gives
 every port's setup and hold slack within 0.01 ps of the mode SDC at its
 corner.
 
-The table below gives the reference arrivals of the folder written from the
-routed top of run T12 and the routed slice of run C6, with the flow's
+The table below gives the reference arrivals of the folder written by
+``make handoff`` from the routed top and slice of run C9, with the flow's
 extraction. Each entry is the early and the late arrival at the reference
-register, with the mean over all registers in parentheses, in ps.
+register, in ps. The functional means over the top's registers, from
+``make own-clock-reference`` on the same layout, are those of section 4
+(``clk_smp`` 380.7, 287.7 and 233.9 ps, ``clk_reg`` 101.7, 74.9 and
+59.6 ps at SS, TT and FF).
 
-.. table:: Reference arrivals, runs T12 (top) and C6 (slice)
+.. table:: Reference arrivals, run C9
 
-   ========= =========== ===== ====================== ====================== ======================
-   Level     Clock       Mode  SS                     TT                     FF
-   ========= =========== ===== ====================== ====================== ======================
-   top       ``clk_smp`` func  335.7 to 388.4 (362.0) 256.5 to 295.3 (275.9) 210.9 to 241.9 (226.4)
-   top       ``clk_smp`` shift 332.4 to 384.0 (358.3) 253.3 to 291.8 (272.6) 208.1 to 238.7 (223.3)
-   top       ``clk_reg`` func  93.5 to 113.8 (101.4)  69.2 to 83.1 (74.7)    55.3 to 65.6 (59.4)
-   top       ``clk_reg`` shift 68.1 to 80.9 (74.2)    51.1 to 60.3 (55.7)    41.3 to 48.4 (44.9)
-   slice     ``clk_smp`` func  235.5 to 277.3 (256.4) 175.1 to 204.8 (189.9) 141.8 to 163.3 (152.5)
-   slice     ``clk_smp`` shift 234.5 to 271.6 (253.1) 174.6 to 201.7 (188.2) 140.7 to 161.9 (151.3)
-   ========= =========== ===== ====================== ====================== ======================
+   ========= =========== ===== ================ ================ ================
+   Level     Clock       Mode  SS               TT               FF
+   ========= =========== ===== ================ ================ ================
+   top       ``clk_smp`` func  354.5 to 406.9   268.4 to 307.0   218.0 to 249.9
+   top       ``clk_smp`` shift 349.6 to 404.6   266.0 to 303.3   215.5 to 247.0
+   top       ``clk_reg`` func  94.5 to 115.0    70.0 to 83.9     55.9 to 66.3
+   top       ``clk_reg`` shift 67.9 to 80.6     50.9 to 60.0     41.1 to 48.1
+   slice     ``clk_smp`` func  235.5 to 277.3   175.1 to 204.8   141.8 to 163.3
+   slice     ``clk_smp`` shift 234.5 to 271.6   174.6 to 201.7   140.7 to 161.9
+   ========= =========== ===== ================ ================ ================
 
-The functional means of the top agree within 0.1 ps with
-``make own-clock-reference`` on the same layout. Early and late arrivals lie
-7 to 12% either side of the mean under the clock path derates, which is why
-the hand-off SDC carries both arrivals and not the mean. In shift mode
-``scan_en`` holds the test enable of every clock gate at 1. The timer then
-passes no edge through the gates, and the registers behind them leave the
-mean (``clk_reg`` keeps 10 of its 89 registers in run T12).
+Early and late arrivals lie 7 to 13% either side of the mean under the clock
+path derates, which is why the hand-off SDC carries both arrivals and not the
+mean. In shift mode ``scan_en`` holds the test enable of every clock gate
+at 1. The timer then passes no edge through the gates, and the registers
+behind them leave the mean (``clk_reg`` kept 10 of its 89 registers in run T12).
 
 11 Not yet delivered
 ====================
 
-The slice's base and production revisions sign off. The top's base layout
-of run C8t passes setup, hold, port skew, LVS and DRC, but comes from a
-continued run rather than one ``make signoff`` from a clean checkout, and
-its hold margin on ``trg_arm`` and ``trg_holdoff`` at FF is under 1 ps. The
-following are not yet delivered:
+Both levels of both revisions are built from one checkout (run C9, and
+run C9e for the top's production revision; see the project's run records
+of C9). The top's base hold margin on ``trg_arm`` and ``trg_holdoff`` at FF
+is under 1 ps with 5 ps of uncertainty; the production revision has
++4.7 ps with 10 ps. The following are not yet delivered:
 
-- the top's production revision, whose ECO misses setup and data slew
-  after its route (run E4)
-- the hand-off folder of a released layout (the folder of runs T12 and C6
-  is described in section 10)
 - the measured static drop at the feed points
 - the insertion delay for each corner (Saltarello-TRG Specification,
   section 10.1), for which the mean arrivals of section 4 stand in

@@ -52,7 +52,7 @@ area without fill and taps.
    C6    make signoff, clean clone    top tree stage, stopped   +31.5     0         +11.9    0        0     4,082
    T12   top hold buffers by cause    global route              -65.6     -852      -26.2    0        0     2,641
    E2    top production ECO           ECO to GDS, verdict FAIL  -3.5      n/a       +8.2     n/a      0     2,727
-   T13   top taps and repeater slot sign-off, FAIL            -5.8      -6.5      -5.5     0        0     n/a
+   T13   top taps and repeater slot   sign-off, FAIL            -5.8      -6.5      -5.5     0        0     n/a
    T14   top event tree lead 70 ps    global route              -9.1      -29.7     -96.2    0        n/a   n/a
    T15   top event tree with copies   global route, stopped     -836      n/a       n/a      0        n/a   n/a
    C7    make signoff, clean clone    top route, killed (OOM)   +31.5     0         +11.9    0        0     4,082
@@ -66,6 +66,15 @@ area without fill and taps.
    E5b   E5's second pass             ECO route, verdict FAIL   -18.2     n/a       +6.4     n/a      0     n/a
    E5c   third pass, setup margin 25  ECO route, verdict FAIL   -8.4      n/a       +6.4     n/a      0     n/a
    E5d   fourth pass                  ECO repair, signal 11     n/a       n/a       n/a      n/a      n/a   n/a
+   E6    top ECO, estimate x1.3       ECO route, verdict FAIL   -14.2     n/a       +3.8     n/a      0     n/a
+   E7    E6 with hold's setup margin  ECO repair only           +10.1     n/a       +5.2     n/a      n/a   n/a
+   E8    timing on global routes      ECO route, verdict FAIL   -13.6     n/a       +4.9     n/a      0     n/a
+   E9    changed nets routed anew     ECO route, verdict FAIL   -3.9      n/a       +4.3     n/a      0     n/a
+   E10   rounds, placement estimate   third session, stopped    -8.0      n/a       +4.6     n/a      n/a   n/a
+   E11   rounds, global-route repair  round 0, RSZ-0074         -13.0     n/a       +4.6     n/a      n/a   n/a
+   E12   rounds to four, and mend     ECO final, verdict met    +13.1     n/a       +4.7     n/a      0     n/a
+   C9    make signoff, both revisions sign-off, base PASS       +2.3      0         +0.85    0        0     2,695
+   C9e   top ECO of C9 with the mend  sign-off, PASS            +13.1     0         +4.7     n/a      0     2,746
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -106,7 +115,12 @@ was shut down during T17's detailed route. C8's are its slice's sign-off and
 C8t's its top's (the top's own cells), both with extracted parasitics. E3's
 are the sign-off command's with the production constraints (hold at FF
 with 10 ps), and E4's, E5's, E5b's and E5c's their stage's report after the
-route (hold at FF with 10 ps).
+route (hold at FF with 10 ps). Of E6 to E12, E7's are its repair's
+estimate, E10's and E11's the global routes of their last round read in a
+fresh session, and the others their final session's report after the
+route, E12's after its mend. C9's are its top's sign-off (its slice and
+the slice's ECO repeat C8 and E3), and C9e's the sign-off of the top's
+ECO revision (hold at FF with 10 ps).
 
 2 Records
 =========
@@ -135,6 +149,8 @@ route (hold at FF with 10 ps).
 * C7: c7_clean_signoff.rst
 * C8 and C8t: c8_clean_signoff.rst
 * E3, E4, E5 and E5b to E5d: e3_production_eco.rst
+* E6 to E12: e6_top_eco_rounds.rst
+* C9 and C9e: c9_clean_signoff.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by

@@ -15,6 +15,23 @@ saltarello_trg,setup_slack_ns,0.002323
 saltarello_trg,synth_cells,15952
 saltarello_trg,timed_endpoints,11434
 saltarello_trg,wire_length_um,218241
+saltarello_trg_eco,bench_cycles,3002
+saltarello_trg_eco,bench_edges_per_cycle,8
+saltarello_trg_eco,bench_latency_cycles,13
+saltarello_trg_eco,cell_area_um2,2746.32
+saltarello_trg_eco,core_area_um2,53658.1
+saltarello_trg_eco,die_area_um2,55808.7
+saltarello_trg_eco,eco_changed_pct,2.48628
+saltarello_trg_eco,excepted_endpoints,372
+saltarello_trg_eco,exceptions,14
+saltarello_trg_eco,hold_slack_ns,0.004711
+saltarello_trg_eco,max_delays_ns,0.941
+saltarello_trg_eco,period_ns,0.941
+saltarello_trg_eco,power_mw,107.33
+saltarello_trg_eco,setup_slack_ns,0.013131
+saltarello_trg_eco,synth_cells,15952
+saltarello_trg_eco,timed_endpoints,11434
+saltarello_trg_eco,wire_length_um,220536
 trg_slice,bench_cycles,3002
 trg_slice,bench_edges_per_cycle,8
 trg_slice,bench_latency_cycles,13

@@ -12,33 +12,34 @@ controller and for a 512-record buffer read over a register port.
 The channel slice `trg_slice` is hardened once and placed four times under the
 top level `saltarello_trg`.
 
-![The routed top level of run C8t: four slices, the record macros on the east edge, the sample bus on the south edge](runs/pictures/saltarello_trg_c8t_routed.png)
+![The routed top level of run C9e, the production stepping: four slices, the record macros on the east edge, the sample bus on the south edge (drawn by flow/top_image.tcl)](runs/pictures/saltarello_trg_c9e_routed.png)
 
-![The routed channel slice (run C3; runs C6 to C8 rebuilt the same layout)](runs/pictures/trg_slice_routed.png)
+![The routed channel slice (run C3; runs C6 to C9 rebuilt the same layout)](runs/pictures/trg_slice_routed.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The last
-`make signoff` from a clean checkout is run C8 (commit 82a0e3b,
-`runs/c8_clean_signoff.rst`, 11,853 s at NUM_THREADS=8). The slice signed
-off (`SIGNOFF PASS trg_slice`, 28 passed). The top passed setup (+2.4 ps at
-SS), hold (+0.76 ps at FF), LVS, DRC, data slew, drop and the function
-checks, and failed on port skew alone (62.9 ps at SS against 47.05 ps, two
-ingress registers on a distant leaf) besides two stale pending rows and the
-recorded cell area. Run C8t took C8's routed top through the stage that
-commit 7e0f873 adds, which moves those two registers to a nearer leaf, and
-then the final stage, GDS and sign-off, which ends `SIGNOFF PASS
-saltarello_trg` (28 passed, setup +2.3 ps at SS, hold +0.85 ps at FF). C8t
-is not a clean run, so the closure target still wants one `make signoff` at
-one commit.
+**Release 1.0** is declared at the commit that records runs C9 and C9e:
+`signoff run --release` passes at every level of both revisions
+(`SIGNOFF PASS` for `trg_slice`, `saltarello_trg`, `trg_slice_eco` and
+`saltarello_trg_eco`), with every own check passing on both revisions and
+the hand-off views of both built (`runs/c9_clean_signoff.rst`). Three of
+the release runs ran at commit 1fac835 and the top ECO's at 3a06e81; the
+release commit differs from them only in `signoff/pending`, the top ECO's
+rows of `runs/signoff.csv` and the records.
 
-The production stepping's ECO signs off on the slice (run E3,
-`runs/e3_production_eco.rst`: `SIGNOFF PASS trg_slice_eco`, 29 passed,
-hold +5.8 ps at FF with 10 ps, 614 cells changed, 1.92%). The top's ECO
-stops on its own verdict. With the hold mend of commit 32d8141 (run E5) it
-meets hold (+6.4 ps at FF with 10 ps) but loses setup in its route
-(-21.2 ps at SS) and leaves two data nets over 120 ps. Trial passes of the
-same script on its routed result repaired the slew and reached -8.4 ps of
-setup (runs E5b and E5c); `make top-eco` runs one pass, and the ECO
-revision of the top is not signed off. `signoff/pending` lists every open item with its figure.
+The base revision comes from run C9, `make signoff` from a clean clone
+(12,127 s at NUM_THREADS=8, fast-forwarded from commit 56d7be5 to 83f19dc
+during the top's fourth repair round; the commits between change only the
+top ECO's files): `SIGNOFF PASS trg_slice` (28 passed, setup +31.5 ps at
+SS, hold +11.9 ps at FF), `SIGNOFF PASS saltarello_trg` (29 passed, setup
++2.3 ps, hold +0.85 ps, port skew within 47.05 ps) and `SIGNOFF PASS
+trg_slice_eco` (29 passed), with the base revision's own checks passing
+(flat timing hold +0.9 ps at FF, clock slew 77.7 ps, hold buffers 7.21%).
+C9's top ECO missed data slew by 1.2 ps on one net that its route
+lengthened; commit 1fac835 mends it, and run C9e (`make top-eco` in C9's
+folder) signs off: `SIGNOFF PASS saltarello_trg_eco` (29 passed, setup
++13.1 ps at SS, hold +4.7 ps at FF with 10 ps, worst data slew 115.2 ps,
+490 cells changed, 2.38%). Open: one `make signoff` of both revisions from a
+clean checkout of one commit, which these runs are not. `signoff/pending`
+is empty.
 
 ## Targets and results
 
@@ -49,28 +50,28 @@ measured it. The runs are described in `runs/runs.rst`.
 |---|---|---|---|
 | Edges per channel per cycle | at least 8 | 8.000 | F1, bench workload |
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
-| Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (sign-off, extracted) | C8 (also C6, C7) |
-| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (sign-off, extracted) | C8 |
-| Top setup at SS | WNS >= 0 | +2.3 ps (sign-off; C8 +2.4 ps); T13 -5.8 ps, C5 -4.9 ps | C8t, C8 |
-| Top hold | WNS >= 0 | +0.85 ps at FF (sign-off, `trg_arm` into `u_record_out.arm`; C8 +0.76 ps); T13 -5.5 ps | C8t, C8 |
-| Flat timing across the hierarchy | WNS >= 0 | setup +2.4 ps at SS, hold +0.8 ps at FF with the check of commit c3d5386; -3.3 ps at FF with the check of C8's commit, whose port reference the slices' registers set | C8, own check |
+| Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (sign-off, extracted) | C9 (also C6 to C8) |
+| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (sign-off, extracted) | C9 (also C8) |
+| Top setup at SS | WNS >= 0 | +2.3 ps (sign-off; C8 +2.4 ps); T13 -5.8 ps, C5 -4.9 ps | C9 (also C8t) |
+| Top hold | WNS >= 0 | +0.85 ps at FF (sign-off, `trg_arm` into `u_record_out.arm`; C8 +0.76 ps); T13 -5.5 ps | C9 (also C8t) |
+| Flat timing across the hierarchy | WNS >= 0 | setup +2.3 ps at SS, hold +0.9 ps at FF, both modes; C8 -3.3 ps at FF with the check of its commit, whose port reference the slices' registers set | C9, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
-| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps, top 77.7 ps at SS (T12 95.7 ps, C5 94.8 ps) | C8, C8t, own check |
-| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C8, C8t |
+| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps, top 77.7 ps at SS (T12 95.7 ps, C5 94.8 ps) | C9, own check |
+| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C9 (also C8t) |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Slice die area | 8,540 to 8,980 um2 | 8,823 um2 | C6, sign-off goals |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.403%, VSS 0.411% (C3); VSS 0.585% in the rebuild C2 | C3, C2 |
 | Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | C5, T9 |
-| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check); C8 62.9 ps at SS on 2 of 585 registers, T13 54.3 ps | C8t, C8 |
-| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C8 |
-| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,587 routed without fill and taps | C8 |
+| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check, 16 of 16); C8 62.9 ps at SS on 2 of 585 registers, T13 54.3 ps | C9 (also C8t) |
+| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C9 |
+| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,587 routed without fill and taps | C9 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
-| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco`: hold +5.8 ps at FF, no data net over 120 ps, 614 cells changed (1.92% of 31,968), setup +31.3 ps at SS | E3 (E1 before) |
-| Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.91% after its ECO); top 7.21% with 2 endpoints under +5 ps (7.12% after its ECO's route; C5 16.4%) | C8t, E3, E4, own check |
-| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | one pass: hold +6.4 ps at FF, 2 data nets over 120 ps (146.3 ps; 68 before), setup -21.2 ps at SS (+2.3 ps before), 356 cells changed (1.73% of 20,587); three passes: no net over 120 ps, setup -8.4 ps, about 432 cells (2.1%); the stage's verdict fails | E5, E5c (E4, E2 before) |
+| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco` (29 passed): hold +5.8 ps at FF, no data net over 120 ps, 614 cells changed (1.94% of the sign-off's count), setup +31.3 ps at SS | C9 (also E3) |
+| Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.91% after its ECO); top 7.21% with 2 endpoints under +5 ps (7.09% after its ECO; C5 16.4%) | C9, C9e, own check |
+| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | `SIGNOFF PASS saltarello_trg_eco` (29 passed): hold +4.7 ps at FF, setup +13.1 ps at SS (+2.3 ps before), worst data slew 115.2 ps (68 nets over 120 ps before), 490 cells changed (2.38% of 20,587; the sign-off's frozen check counts 2.49%); E5 -21.2 ps and 2 nets over 120 ps | C9e (E12, E5 before) |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -97,7 +98,16 @@ repair round on, with the files of commit 7e0f873 in a copy of C8's build
 folder; its own flat check ran with the script of commit c3d5386. Runs E3
 and E4 are the production ECO of C8's slice (files of commit 8c5a10a) and
 of C8t's top (files of commit 7e0f873), made by their make targets in
-copies of those build folders (`runs/e3_production_eco.rst`).
+copies of those build folders (`runs/e3_production_eco.rst`). Runs E6 to
+E12 are the top's ECO on C8t's top, its sessions run by hand in scratch
+folders on the scripts named in their record (`runs/e6_top_eco_rounds.rst`).
+Run C9 is `make signoff` in a clean clone of commit 56d7be5, fast-forwarded
+to commit 83f19dc during the top's fourth repair round (the commits between
+change only the top ECO's files). Run C9e is `make top-eco` in C9's folder
+after C9 ended, with the files of commit 1fac835, followed there by `make
+signoff-top-eco`, `make own-signoff-eco`, `make handoff` for both
+revisions and `signoff run --release` at every level of both revisions
+(`runs/c9_clean_signoff.rst`).
 
 ## Status
 
@@ -128,22 +138,31 @@ skew, setup and hold on the third's; and ingress registers on distant
 leaves.
 
 The top's clock structure and its repair rounds are recorded in runs T10
-to T17 and C8. Run T12 found the cause of the hold buffers (ingress
+to T17, C8 and C9. Run T12 found the cause of the hold buffers (ingress
 registers clocked after the input ports' reference, record macros clocked
 after the registers that write them, and the repair margin on scan hops
 and slice outputs), which took them from 16.4% of the top's cell area in C5
 to 7.2%. The third repair round lifts the ingress tree toward the port
 mean, the fourth gives the last setup endpoints useful skew, and stage
 `5_8_clock_sinks` moves ingress registers that the tree left on a distant
-leaf. Open at the top: a clean `make signoff` with that stage, the hold
-margin of under 1 ps on `trg_arm` and `trg_holdoff` at FF, and the top's
-ECO revision (section 2 of its record).
+leaf. The top's hold margin on `trg_arm` and `trg_holdoff` at FF is under
+1 ps in the base revision (+0.85 ps with 5 ps of uncertainty); the ECO
+takes it to +4.7 ps with 10 ps.
+
+The top's ECO (`flow/top_eco.tcl`, `flow/top_eco_rounds.tcl`,
+`flow/top_eco_mend.tcl`) repairs slew, setup and hold on the routed top
+with its new nets estimated at 1.3 times the kit's wire figures, routes
+every changed net from scratch, times the changes on their global routes
+in a fresh session a round and repairs again until they meet, routes, and
+mends a net that the router lengthened by a faster flavour of its driver
+(runs E6 to E12, `runs/e6_top_eco_rounds.rst`).
 
 `make signoff` from a clean checkout ran without a stop in runs C5 (commit
-61ca37a) and C8 (commit 82a0e3b, 11,853 s, alone on the machine but for
-the slice's ECO). Run C7 lost its top's detailed route to the kernel's
-out-of-memory kill beside trial runs, and the earlier attempts (C1 to C4,
-C6) stopped in the top's tree stage, detailed route or repair rounds.
+61ca37a), C8 (commit 82a0e3b, 11,853 s) and C9 (12,127 s, both revisions,
+`runs/c9_clean_signoff.rst`). Run C7 lost its top's detailed route to the
+kernel's out-of-memory kill beside trial runs, and the earlier attempts (C1
+to C4, C6) stopped in the top's tree stage, detailed route or repair
+rounds.
 
 Synthesis now gives one netlist for one RTL (`flow/canon_netlist.py`
 numbers the unnamed nets in a fixed order; five syntheses of the slice gave
@@ -170,7 +189,7 @@ Make `build/` a link to a cache folder before a long run.
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and a stand-alone SDC per mode and corner of both routed levels (`build/handoff/`; `HANDOFF_REVISION=eco` for the ECO files) |
 | `make handoff-check` | fails the hand-off folder on a missing or empty file, a Liberty view not named for its corner, or an SDC that does not read on its own |
 | `make slice-eco-views` | the ECO slice's LEF, Liberty per corner, netlist and SPEF in `build/views_eco` |
-| `make top-eco` | the production stepping's ECO of the routed top on the ECO slice's views (`build/saltarello_trg/7_eco.*`) and its report |
+| `make top-eco` | the production stepping's ECO of the routed top on the ECO slice's views (`build/saltarello_trg/7_eco.*`) and its report, in five sessions: repair, rounds on the global routes, detailed route, slew mend, final files |
 | `make own-checks` | the project's own checks on what the build holds |
 | `make own-signoff-eco` | the own checks of the final layouts on the ECO revision with the production SDCs (`build/own_eco`), and the check that the ECO moved no macro |
 | `make own-fails` | shows that each own check fails on its planted fault, and that the netlist ordering script stops on a bad netlist |
