@@ -233,6 +233,16 @@ passes the base folder and the production folder (50 items each).
 The top ECO's release run compares its 19 recorded figures with
 ``runs/signoff.csv`` (``record`` 19 of 19).
 
+The four release runs ran again at commit 9a36aba, on the same build
+folder (the slices beside each other, then the tops), and pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS trg_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trg_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS saltarello_trg: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS saltarello_trg_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 6 Not run or not checked
 ========================
 
@@ -240,6 +250,4 @@ C9 is not one ``make signoff`` at one commit: its clone moved from 56d7be5
 to 83f19dc in the base top's fourth repair round, and the top's ECO and
 its sign-off ran afterwards, by their own make targets, at commits 1fac835
 and 3a06e81. One ``make signoff`` of both revisions from a clean checkout
-of the commit that records these runs has not been run. The release runs
-of the slice, the top and the slice's ECO ran at 1fac835, not at that
-commit.
+of the commit that records these runs has not been run.

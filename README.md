@@ -16,15 +16,12 @@ top level `saltarello_trg`.
 
 ![The routed channel slice (run C3; runs C6 to C9 rebuilt the same layout)](runs/pictures/trg_slice_routed.png)
 
-**Release 1.0** is declared at commit 8e2040d, which records runs C9 and C9e:
-`signoff run --release` passes at every level of both revisions
-(`SIGNOFF PASS` for `trg_slice`, `saltarello_trg`, `trg_slice_eco` and
-`saltarello_trg_eco`), with every own check passing on both revisions and
-the hand-off views of both built (`runs/c9_clean_signoff.rst`). Three of
-the release runs ran at commit 1fac835 and the top ECO's at 3a06e81; the
-release commit differs from them only in `signoff/pending`, the top ECO's
-rows of `runs/signoff.csv` and the records; later commits change the
-README alone.
+**Release 1.0** is declared at commit 9a36aba: `signoff run --release`
+passes there at every level of both revisions (`SIGNOFF PASS` for
+`trg_slice`, `saltarello_trg`, `trg_slice_eco` and `saltarello_trg_eco`,
+in run C9's folder), with every own check passing on both revisions and
+the hand-off views of both built (`runs/c9_clean_signoff.rst`). Later
+commits change the README and the records alone.
 
 The base revision comes from run C9, `make signoff` from a clean clone
 (12,127 s at NUM_THREADS=8, fast-forwarded from commit 56d7be5 to 83f19dc
