@@ -28,29 +28,29 @@ from the mean clock arrival at the block's registers.
 
 .. table:: Top-level ports
 
-   ================= ===== ===== ===== ========== ===================================
-   Port              Dir   Width Edge  Clock      Function
-   ================= ===== ===== ===== ========== ===================================
-   ``clk_smp``       in    1     south            sample clock, 0.941 ns
-   ``rst_smp_n``     in    1     south (async)    sample domain reset, active low
+   ================= ===== ===== ===== =========== ===================================
+   Port              Dir   Width Edge  Clock       Function
+   ================= ===== ===== ===== =========== ===================================
+   ``clk_smp``       in    1     south             sample clock, 0.941 ns
+   ``rst_smp_n``     in    1     south async       sample domain reset, active low
    ``smp_valid``     in    4     south ``clk_smp`` bit c: channel c carries samples
    ``smp_data``      in    512   south ``clk_smp`` 4 x 16 samples, unsigned
    ``trg_arm``       in    1     north ``clk_smp`` triggers accepted while high
    ``trg_holdoff``   in    1     north ``clk_smp`` triggers refused while high
    ``trg_rec_valid`` out   1     north ``clk_smp`` one cycle per accepted trigger
    ``trg_rec_data``  out   64    north ``clk_smp`` trigger record (section 5)
-   ``clk_reg``       in    1     east             register clock, 5.0 ns
-   ``rst_reg_n``     in    1     east  (async)    register domain reset, active low
+   ``clk_reg``       in    1     east              register clock, 5.0 ns
+   ``rst_reg_n``     in    1     east  async       register domain reset, active low
    ``reg_req``       in    1     east  ``clk_reg`` request, held until ``reg_ack``
    ``reg_we``        in    1     east  ``clk_reg`` 1 write, 0 read
    ``reg_addr``      in    16    east  ``clk_reg`` byte address, bits 1:0 ignored
    ``reg_wdata``     in    32    east  ``clk_reg`` write data
    ``reg_ack``       out   1     east  ``clk_reg`` access done
    ``reg_rdata``     out   32    east  ``clk_reg`` read data, valid with ``reg_ack``
-   ``scan_en``       in    1     west             scan shift enable
-   ``scan_in``       in    20    west             scan chain inputs
-   ``scan_out``      out   20    west             scan chain outputs
-   ================= ===== ===== ===== ========== ===================================
+   ``scan_en``       in    1     west              scan shift enable
+   ``scan_in``       in    20    west              scan chain inputs
+   ``scan_out``      out   20    west              scan chain outputs
+   ================= ===== ===== ===== =========== ===================================
 
 Channel c occupies ``smp_data[128c+127:128c]``. Lane l of channel c is
 ``smp_data[128c+8l+7:128c+8l]``, and lane 0 is the oldest sample of the cycle.

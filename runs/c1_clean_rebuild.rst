@@ -3,9 +3,9 @@
    c1_clean_rebuild.rst : make signoff from a clean checkout
    ============================================================================
 
-=================================================
+==================================================
 Runs C1 and C2: make signoff from a Clean Checkout
-=================================================
+==================================================
 
 Run C1 is ``make signoff NUM_THREADS=8`` in a fresh clone of commit 270412f,
 under ``env -i`` with only ``PATH`` set and an empty ``HOME``, from 19:56 to

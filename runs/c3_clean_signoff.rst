@@ -3,9 +3,9 @@
    c3_clean_signoff.rst : make signoff from a clean checkout, to its end
    ============================================================================
 
-=====================================================
+======================================================
 Run C3: make signoff from a Clean Checkout, to its End
-=====================================================
+======================================================
 
 Run C3 is ``make signoff NUM_THREADS=8`` in a fresh clone of commit 50a3962,
 under ``env -i`` with only ``PATH`` set and an empty ``HOME``, started at

@@ -93,7 +93,7 @@ ECO's extracted wires, as the base flow's repair rounds do, is the planned
 fix, tried by hand in runs E5b and E5c below and not yet a make stage.
 
 3 Run E5, top with the hold mend
-===============================
+================================
 
 Run E5 repeats E4 with the top ECO script of commit 32d8141 (``make
 top-eco`` in the same folder, 1,608 s of route at 4 threads). The mend

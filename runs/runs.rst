@@ -59,7 +59,7 @@ area without fill and taps.
    T16   top third round, ingress     fourth round, RSZ-0074    -5.7      n/a       +2.5     n/a      n/a   n/a
    T17   top fourth round, skew       detailed route, cut off   +10.0     n/a       +0.9     n/a      n/a   n/a
    C8    make signoff, one invocation sign-off, slice PASS      +31.5     0         +11.9    0        0     4,082
-   C8t   top of C8, clock sinks stage sign-off, PASS           +2.3      0         +0.85    0        0     2,695
+   C8t   top of C8, clock sinks stage sign-off, PASS            +2.3      0         +0.85    0        0     2,695
    E3    slice production ECO on C8   ECO to GDS, sign-off PASS +31.3     0         +5.8     n/a      0     4,128
    E4    top production ECO on C8t    ECO route, verdict FAIL   -22.4     n/a       -4.2     n/a      0     n/a
    E5    top ECO with the hold mend   ECO route, verdict FAIL   -21.2     n/a       +6.4     n/a      0     n/a

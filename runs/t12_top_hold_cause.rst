@@ -111,8 +111,9 @@ over the top's cell area.
    T10     as committed                           3,610   9.68%  +4.97    +11.54
    T12     ingress 30 ps ahead, macro taps        3,134   8.51%  +2.14    +5.75
    T12b    ingress 50 ps ahead, HB cells          1,412   5.52%  -20.01   -6.74
-   T12c-f  event tree, macro taps across the      stopped in detailed placement
-           trunk, repeaters over the slices
+   T12c-f  event tree, macro taps across the      stopped n/a    n/a      n/a
+           trunk, repeaters over the slices;
+           stopped in detailed placement
    T12g    ingress 40 ps ahead, event tree, macro 1,818   7.01%  +14.54   +1.00
            taps on the main tree, repeaters out,
            HB cells with 15 ps of setup kept

@@ -33,16 +33,16 @@ is no sign-off).
 
 .. table:: Run T6 against run T7 (sign-off command, extracted)
 
-   ========================================== =================== ===================
-   Figure                                     T6                  T7
-   ========================================== =================== ===================
+   ========================================== ==================== ====================
+   Figure                                     T6                   T7
+   ========================================== ==================== ====================
    Setup WNS at SS, func, ps                  -54.9 (39 endpoints) -58.8 (46 endpoints)
-   Output setup at SS (scan_out), ps          -8.4 (6 of 116)     -5.7 (4 of 116)
-   Hold WNS at FF, ps                         -6.0 (33 endpoints) -0.15 (1 endpoint)
-   Port skew, clk_smp at SS, ps (limit 47.1)  63.9 (274 of 585)   63.0 (274 of 585)
-   Clock pin slew at TT, ps (limit 60)        87.6 (1 pin)        87.3 (1 pin)
-   Data slew at SS, ps (limit 160)            173.8, 6 pins       174.4, 6 pins
-   ========================================== =================== ===================
+   Output setup at SS (scan_out), ps          -8.4 (6 of 116)      -5.7 (4 of 116)
+   Hold WNS at FF, ps                         -6.0 (33 endpoints)  -0.15 (1 endpoint)
+   Port skew, clk_smp at SS, ps (limit 47.1)  63.9 (274 of 585)    63.0 (274 of 585)
+   Clock pin slew at TT, ps (limit 60)        87.6 (1 pin)         87.3 (1 pin)
+   Data slew at SS, ps (limit 160)            173.8, 6 pins        174.4, 6 pins
+   ========================================== ==================== ====================
 
 The 15 ps margin cleared all but one hold endpoint
 (``u_slice0/evt_pos[35]`` to ``u_cross.event_pos[35]``, -0.15 ps at FF).

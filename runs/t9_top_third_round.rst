@@ -3,9 +3,9 @@
    t9_top_third_round.rst : third repair round of the routed top
    ============================================================================
 
-======================================================
+=======================================================
 Runs T9a and T9: a Third Repair Round on the Routed Top
-======================================================
+=======================================================
 
 Two trials of a third repair round (``REPAIR_ROUND=3`` of
 ``flow/top_route_repair.tcl``, stage ``5_6_route_repair``) on run C3's
