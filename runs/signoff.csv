@@ -2,64 +2,64 @@ name,figure,value
 saltarello_trg,bench_cycles,3002
 saltarello_trg,bench_edges_per_cycle,8
 saltarello_trg,bench_latency_cycles,13
-saltarello_trg,cell_area_um2,2695.17
+saltarello_trg,cell_area_um2,2707.43
 saltarello_trg,core_area_um2,53658.1
 saltarello_trg,die_area_um2,55808.7
 saltarello_trg,excepted_endpoints,372
 saltarello_trg,exceptions,14
-saltarello_trg,hold_slack_ns,0.000853
+saltarello_trg,hold_slack_ns,0.014293
 saltarello_trg,max_delays_ns,0.941
 saltarello_trg,period_ns,0.941
-saltarello_trg,power_mw,107.269
-saltarello_trg,setup_slack_ns,0.002323
+saltarello_trg,power_mw,107.354
+saltarello_trg,setup_slack_ns,0.010352
 saltarello_trg,synth_cells,15952
 saltarello_trg,timed_endpoints,11434
-saltarello_trg,wire_length_um,218241
+saltarello_trg,wire_length_um,218698
 saltarello_trg_eco,bench_cycles,3002
 saltarello_trg_eco,bench_edges_per_cycle,8
 saltarello_trg_eco,bench_latency_cycles,13
-saltarello_trg_eco,cell_area_um2,2746.32
+saltarello_trg_eco,cell_area_um2,2757.49
 saltarello_trg_eco,core_area_um2,53658.1
 saltarello_trg_eco,die_area_um2,55808.7
-saltarello_trg_eco,eco_changed_pct,2.48628
+saltarello_trg_eco,eco_changed_pct,2.33591
 saltarello_trg_eco,excepted_endpoints,372
 saltarello_trg_eco,exceptions,14
-saltarello_trg_eco,hold_slack_ns,0.004711
+saltarello_trg_eco,hold_slack_ns,0.005683
 saltarello_trg_eco,max_delays_ns,0.941
 saltarello_trg_eco,period_ns,0.941
-saltarello_trg_eco,power_mw,107.33
-saltarello_trg_eco,setup_slack_ns,0.013131
+saltarello_trg_eco,power_mw,107.411
+saltarello_trg_eco,setup_slack_ns,0.008989
 saltarello_trg_eco,synth_cells,15952
 saltarello_trg_eco,timed_endpoints,11434
-saltarello_trg_eco,wire_length_um,220536
+saltarello_trg_eco,wire_length_um,221306
 trg_slice,bench_cycles,3002
 trg_slice,bench_edges_per_cycle,8
 trg_slice,bench_latency_cycles,13
-trg_slice,cell_area_um2,4082.01
+trg_slice,cell_area_um2,4081.51
 trg_slice,core_area_um2,8397.5
 trg_slice,die_area_um2,8823.23
 trg_slice,excepted_endpoints,0
 trg_slice,exceptions,1
-trg_slice,hold_slack_ns,0.011908
+trg_slice,hold_slack_ns,0.011176
 trg_slice,period_ns,0.941
-trg_slice,power_mw,22.3954
-trg_slice,setup_slack_ns,0.034404
+trg_slice,power_mw,22.3997
+trg_slice,setup_slack_ns,0.030033
 trg_slice,synth_cells,28064
 trg_slice,timed_endpoints,13094
-trg_slice,wire_length_um,160876
+trg_slice,wire_length_um,160655
 trg_slice_eco,bench_cycles,3002
 trg_slice_eco,bench_edges_per_cycle,8
 trg_slice_eco,bench_latency_cycles,13
-trg_slice_eco,cell_area_um2,4128.6
+trg_slice_eco,cell_area_um2,4128.05
 trg_slice_eco,core_area_um2,8397.5
 trg_slice_eco,die_area_um2,8823.23
-trg_slice_eco,eco_changed_pct,1.92969
+trg_slice_eco,eco_changed_pct,1.93631
 trg_slice_eco,excepted_endpoints,0
 trg_slice_eco,exceptions,1
-trg_slice_eco,hold_slack_ns,0.005724
+trg_slice_eco,hold_slack_ns,0.005935
 trg_slice_eco,period_ns,0.941
-trg_slice_eco,power_mw,22.406
-trg_slice_eco,setup_slack_ns,0.03457
+trg_slice_eco,power_mw,22.4106
+trg_slice_eco,setup_slack_ns,0.030231
 trg_slice_eco,synth_cells,28064
 trg_slice_eco,timed_endpoints,13094
-trg_slice_eco,wire_length_um,163268
+trg_slice_eco,wire_length_um,163025
