@@ -80,15 +80,16 @@ budget is the delay outside the block, and the block meets its paths in the
 rest of the period less 28 ps of setup uncertainty. Every minimum delay is 0.
 
 The table below gives the mean arrival measured on the routed top of run
-C8t with the sign-off command's extraction (``make own-clock-reference``).
+C10 with the sign-off command's extraction (``make own-clock-reference``).
+The production revision's ECO leaves the clock tree as it is.
 
-.. table:: Mean clock arrival at the top's registers, run C8t
+.. table:: Mean clock arrival at the top's registers, run C10
 
    =========== ========= ========= =========
    Clock       SS        TT        FF
    =========== ========= ========= =========
-   ``clk_smp`` 380.7 ps  287.7 ps  233.9 ps
-   ``clk_reg`` 101.7 ps  74.9 ps   59.6 ps
+   ``clk_smp`` 376.2 ps  284.4 ps  231.4 ps
+   ``clk_reg`` 101.2 ps  74.7 ps   59.5 ps
    =========== ========= ========= =========
 
 .. table:: Top-level port budgets
@@ -265,24 +266,24 @@ every port's setup and hold slack within 0.01 ps of the mode SDC at its
 corner.
 
 The table below gives the reference arrivals of the folder written by
-``make handoff`` from the routed top and slice of run C9, with the flow's
+``make handoff`` from the routed top and slice of run C10, with the flow's
 extraction. Each entry is the early and the late arrival at the reference
 register, in ps. The functional means over the top's registers, from
 ``make own-clock-reference`` on the same layout, are those of section 4
-(``clk_smp`` 380.7, 287.7 and 233.9 ps, ``clk_reg`` 101.7, 74.9 and
-59.6 ps at SS, TT and FF).
+(``clk_smp`` 376.2, 284.4 and 231.4 ps, ``clk_reg`` 101.2, 74.7 and
+59.5 ps at SS, TT and FF).
 
-.. table:: Reference arrivals, run C9
+.. table:: Reference arrivals, run C10
 
    ========= =========== ===== ================ ================ ================
    Level     Clock       Mode  SS               TT               FF
    ========= =========== ===== ================ ================ ================
-   top       ``clk_smp`` func  354.5 to 406.9   268.4 to 307.0   218.0 to 249.9
-   top       ``clk_smp`` shift 349.6 to 404.6   266.0 to 303.3   215.5 to 247.0
-   top       ``clk_reg`` func  94.5 to 115.0    70.0 to 83.9     55.9 to 66.3
-   top       ``clk_reg`` shift 67.9 to 80.6     50.9 to 60.0     41.1 to 48.1
-   slice     ``clk_smp`` func  235.5 to 277.3   175.1 to 204.8   141.8 to 163.3
-   slice     ``clk_smp`` shift 234.5 to 271.6   174.6 to 201.7   140.7 to 161.9
+   top       ``clk_smp`` func  348.6 to 403.8   264.4 to 304.3   215.7 to 247.1
+   top       ``clk_smp`` shift 345.7 to 399.6   262.7 to 300.1   213.2 to 244.4
+   top       ``clk_reg`` func  93.3 to 113.7    69.2 to 83.1     55.3 to 65.6
+   top       ``clk_reg`` shift 67.0 to 79.7     50.3 to 59.5     40.6 to 47.7
+   slice     ``clk_smp`` func  234.9 to 277.9   176.1 to 203.6   141.1 to 163.8
+   slice     ``clk_smp`` shift 234.6 to 271.8   174.8 to 201.5   140.9 to 161.7
    ========= =========== ===== ================ ================ ================
 
 Early and late arrivals lie 7 to 13% either side of the mean under the clock
@@ -294,11 +295,11 @@ behind them leave the mean (``clk_reg`` kept 10 of its 89 registers in run T12).
 11 Not yet delivered
 ====================
 
-Both levels of both revisions are built from one checkout (run C9, and
-run C9e for the top's production revision; see the project's run records
-of C9). The top's base hold margin on ``trg_arm`` and ``trg_holdoff`` at FF
-is under 1 ps with 5 ps of uncertainty; the production revision has
-+4.7 ps with 10 ps. The following are not yet delivered:
+Both levels of both revisions are built by one ``make signoff`` from one
+checkout (run C10; see the project's run records of C10). A rebuild does
+not give the same layout, because the slice's clock tree stage does not
+repeat at several threads, so the figures here belong to C10's
+databases. The following are not yet delivered:
 
 - the measured static drop at the feed points
 - the insertion delay for each corner (Saltarello-TRG Specification,

@@ -75,6 +75,8 @@ area without fill and taps.
    E12   rounds to four, and mend     ECO final, verdict met    +13.1     n/a       +4.7     n/a      0     n/a
    C9    make signoff, both revisions sign-off, base PASS       +2.3      0         +0.85    0        0     2,695
    C9e   top ECO of C9 with the mend  sign-off, PASS            +13.1     0         +4.7     n/a      0     2,746
+   C10   make signoff, one commit     sign-off, top ECO record  +10.4     0         +14.3    0        0     2,707
+   C10e  top ECO of C10               sign-off, record miss     +9.0      0         +5.7     n/a      0     2,757
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -120,7 +122,9 @@ estimate, E10's and E11's the global routes of their last round read in a
 fresh session, and the others their final session's report after the
 route, E12's after its mend. C9's are its top's sign-off (its slice and
 the slice's ECO repeat C8 and E3), and C9e's the sign-off of the top's
-ECO revision (hold at FF with 10 ps).
+ECO revision (hold at FF with 10 ps). C10's are its top's sign-off and
+C10e's the sign-off of its top's ECO revision, which failed only the
+``record`` figure of changed cells (2.34% against C9e's 2.49%).
 
 2 Records
 =========
@@ -151,15 +155,11 @@ ECO revision (hold at FF with 10 ps).
 * E3, E4, E5 and E5b to E5d: e3_production_eco.rst
 * E6 to E12: e6_top_eco_rounds.rst
 * C9 and C9e: c9_clean_signoff.rst
+* C10 and C10e: c10_clean_signoff.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by
-``signoff run signoff/trg_slice.toml --record`` (S4) and
-``signoff run signoff/saltarello_trg.toml --record`` (T6, which replaced
-T5's rows). The slice's rows are C3's since
-``signoff run -j 3 --record signoff/trg_slice.toml`` on C3's slice, which
-replaced S4's, and the top's rows are C5's since
-``signoff run -j 12 --record signoff/saltarello_trg.toml`` on C5's top,
-with the pending file of the commit that records C5 (verdict
-``SIGNOFF OPEN``, 25 passed, the record check not applicable), which
-replaced T9's (which had replaced C3's and T6's).
+``signoff run --record``. Every row is C10's: ``signoff run -j 6 --record``
+for the top and its ECO and ``-j 4`` for the slice and its ECO, on C10's
+layouts, each with its own ``--out``. They replaced the rows of earlier
+runs, the top's from C8t and its ECO's from C9e.

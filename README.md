@@ -12,32 +12,31 @@ controller and for a 512-record buffer read over a register port.
 The channel slice `trg_slice` is hardened once and placed four times under the
 top level `saltarello_trg`.
 
-![The routed top level of run C9e, the production stepping: four slices, the record macros on the east edge, the sample bus on the south edge (drawn by flow/top_image.tcl)](runs/pictures/saltarello_trg_c9e_routed.png)
+![The routed top level of run C10, the production stepping: four slices, the record macros on the east edge, the sample bus on the south edge (drawn by flow/top_image.tcl)](runs/pictures/saltarello_trg_c10_eco_routed.png)
 
-![The routed channel slice (run C3; runs C6 to C9 rebuilt the same layout)](runs/pictures/trg_slice_routed.png)
+![The routed channel slice (run C3)](runs/pictures/trg_slice_routed.png)
 
-**Release 1.0** is declared at commit 9a36aba: `signoff run --release`
-passes there at every level of both revisions (`SIGNOFF PASS` for
-`trg_slice`, `saltarello_trg`, `trg_slice_eco` and `saltarello_trg_eco`,
-in run C9's folder), with every own check passing on both revisions and
-the hand-off views of both built (`runs/c9_clean_signoff.rst`). Later
-commits change the README and the records alone.
+**Release 1.1** is declared at commit 3dbb9d4, on the layouts of run C10:
+`make signoff` of both revisions from a clean clone of commit 2785e8a
+(16,375 s at NUM_THREADS=8), whose files differ from 3dbb9d4 only in
+documents and in `runs/signoff.csv`. `signoff run --release` passes at
+every level of both revisions at 3dbb9d4 on C10's build folder, every own
+check passes on both revisions, and the hand-off views of both are built
+(`runs/c10_clean_signoff.rst`). Release 1.0 (commit 9a36aba) rests on runs
+C9 and C9e, whose layouts differ from C10's. Later commits change the
+README and the records alone.
 
-The base revision comes from run C9, `make signoff` from a clean clone
-(12,127 s at NUM_THREADS=8, fast-forwarded from commit 56d7be5 to 83f19dc
-during the top's fourth repair round; the commits between change only the
-top ECO's files): `SIGNOFF PASS trg_slice` (28 passed, setup +31.5 ps at
-SS, hold +11.9 ps at FF), `SIGNOFF PASS saltarello_trg` (29 passed, setup
-+2.3 ps, hold +0.85 ps, port skew within 47.05 ps) and `SIGNOFF PASS
-trg_slice_eco` (29 passed), with the base revision's own checks passing
-(flat timing hold +0.9 ps at FF, clock slew 77.7 ps, hold buffers 7.21%).
-C9's top ECO missed data slew by 1.2 ps on one net that its route
-lengthened; commit 1fac835 mends it, and run C9e (`make top-eco` in C9's
-folder) signs off: `SIGNOFF PASS saltarello_trg_eco` (29 passed, setup
-+13.1 ps at SS, hold +4.7 ps at FF with 10 ps, worst data slew 115.2 ps,
-490 cells changed, 2.38%). Open: one `make signoff` of both revisions from a
-clean checkout of one commit, which these runs are not. `signoff/pending`
-is empty.
+C10 gave `SIGNOFF PASS` for `trg_slice` (28 passed, setup +30.0 ps at SS,
+hold +11.2 ps at FF), `trg_slice_eco` (29) and `saltarello_trg` (29, setup
++10.4 ps, hold +14.3 ps), and for the top's ECO every check but one
+figure of `record`: its share of changed cells (2.34%) lay outside the
+band of the figure recorded from C9e (2.49%). The rows of
+`runs/signoff.csv` now come from C10. C10's layout differs from C9's because the
+slice's tree stage does not repeat at 8 threads: on one input it gave four
+databases in four runs, and one database in four runs at one thread. The
+step at fault was not found, so a clean rebuild can give another layout. Open: one
+`make signoff` at one commit in which every level passes, the `record`
+check included. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -48,28 +47,28 @@ measured it. The runs are described in `runs/runs.rst`.
 |---|---|---|---|
 | Edges per channel per cycle | at least 8 | 8.000 | F1, bench workload |
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
-| Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (sign-off, extracted) | C9 (also C6 to C8) |
-| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (sign-off, extracted) | C9 (also C8) |
-| Top setup at SS | WNS >= 0 | +2.3 ps (sign-off; C8 +2.4 ps); T13 -5.8 ps, C5 -4.9 ps | C9 (also C8t) |
-| Top hold | WNS >= 0 | +0.85 ps at FF (sign-off, `trg_arm` into `u_record_out.arm`; C8 +0.76 ps); T13 -5.5 ps | C9 (also C8t) |
-| Flat timing across the hierarchy | WNS >= 0 | setup +2.3 ps at SS, hold +0.9 ps at FF, both modes; C8 -3.3 ps at FF with the check of its commit, whose port reference the slices' registers set | C9, own check |
+| Slice setup at SS, 0.941 ns | WNS >= 0 | +30.0 ps (sign-off, extracted); C9 +31.5 ps | C10 (also C6 to C9) |
+| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.2 ps (sign-off, extracted); C9 +11.9 ps | C10 (also C8, C9) |
+| Top setup at SS | WNS >= 0 | +10.4 ps (sign-off); C9 +2.3 ps, T13 -5.8 ps, C5 -4.9 ps | C10 (also C8t, C9) |
+| Top hold | WNS >= 0 | +14.3 ps at FF (sign-off); C9 +0.85 ps (`trg_arm` into `u_record_out.arm`), T13 -5.5 ps | C10 (also C8t, C9) |
+| Flat timing across the hierarchy | WNS >= 0 | setup +10.4 ps at SS, hold +4.2 ps at FF, both modes (C9 +2.3 and +0.9 ps); C8 -3.3 ps at FF with the check of its commit, whose port reference the slices' registers set | C10, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
-| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps, top 77.7 ps at SS (T12 95.7 ps, C5 94.8 ps) | C9, own check |
-| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C9 (also C8t) |
+| Clock slew at every clock pin | at most 80 ps | slice 64.6 ps, top 76.6 ps at SS (C9 77.7 ps, T12 95.7 ps, C5 94.8 ps) | C10, own check |
+| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C10 (also C8t, C9) |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Slice die area | 8,540 to 8,980 um2 | 8,823 um2 | C6, sign-off goals |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.403%, VSS 0.411% (C3); VSS 0.585% in the rebuild C2 | C3, C2 |
 | Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | C5, T9 |
-| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check, 16 of 16); C8 62.9 ps at SS on 2 of 585 registers, T13 54.3 ps | C9 (also C8t) |
-| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C9 |
-| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,587 routed without fill and taps | C9 |
+| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check, 16 of 16); C8 62.9 ps at SS on 2 of 585 registers, T13 54.3 ps | C10 (also C8t, C9) |
+| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,966 routed | C10 |
+| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,714 routed without fill and taps | C10 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
-| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco` (29 passed): hold +5.8 ps at FF, no data net over 120 ps, 614 cells changed (1.94% of the sign-off's count), setup +31.3 ps at SS | C9 (also E3) |
-| Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.91% after its ECO); top 7.21% with 2 endpoints under +5 ps (7.09% after its ECO; C5 16.4%) | C9, C9e, own check |
-| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | `SIGNOFF PASS saltarello_trg_eco` (29 passed): hold +4.7 ps at FF, setup +13.1 ps at SS (+2.3 ps before), worst data slew 115.2 ps (68 nets over 120 ps before), 490 cells changed (2.38% of 20,587; the sign-off's frozen check counts 2.49%); E5 -21.2 ps and 2 nets over 120 ps | C9e (E12, E5 before) |
+| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco` (29 passed): hold +5.9 ps at FF, no data net over 120 ps, 1.94% of cells changed (sign-off's count), setup +30.2 ps at SS | C10 (also E3, C9) |
+| Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.92% after its ECO); top 7.59% (7.45% after its ECO; C9 7.21% and 7.09%, C5 16.4%) | C10, own check |
+| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | every check passes but `record` in C10 (section 1 of its record), `SIGNOFF PASS saltarello_trg_eco` in the release run: hold +5.7 ps at FF, setup +9.0 ps at SS (+10.4 ps before), worst data slew 117.5 ps (71 nets over 120 ps before), 468 cells changed (2.26% of 20,714; the sign-off's frozen check counts 2.34%); C9e +13.1 ps setup, 2.49%; E5 -21.2 ps | C10 (C9e, E12, E5 before) |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -105,7 +104,10 @@ change only the top ECO's files). Run C9e is `make top-eco` in C9's folder
 after C9 ended, with the files of commit 1fac835, followed there by `make
 signoff-top-eco`, `make own-signoff-eco`, `make handoff` for both
 revisions and `signoff run --release` at every level of both revisions
-(`runs/c9_clean_signoff.rst`).
+(`runs/c9_clean_signoff.rst`). Run C10 is `make signoff` in a clean clone
+of commit 2785e8a, in one invocation, followed in its folder by `signoff
+run --record` and `--release` at every level, and `make handoff` of both
+revisions, at commit 3dbb9d4 (`runs/c10_clean_signoff.rst`).
 
 ## Status
 
@@ -143,9 +145,9 @@ and slice outputs), which took them from 16.4% of the top's cell area in C5
 to 7.2%. The third repair round lifts the ingress tree toward the port
 mean, the fourth gives the last setup endpoints useful skew, and stage
 `5_8_clock_sinks` moves ingress registers that the tree left on a distant
-leaf. The top's hold margin on `trg_arm` and `trg_holdoff` at FF is under
-1 ps in the base revision (+0.85 ps with 5 ps of uncertainty); the ECO
-takes it to +4.7 ps with 10 ps.
+leaf. In C9 the top's hold margin on `trg_arm` and `trg_holdoff` at FF
+was under 1 ps in the base revision (+0.85 ps with 5 ps of uncertainty);
+in C10 the base top holds +14.3 ps and its ECO +5.7 ps with 10 ps.
 
 The top's ECO (`flow/top_eco.tcl`, `flow/top_eco_rounds.tcl`,
 `flow/top_eco_mend.tcl`) repairs slew, setup and hold on the routed top
@@ -156,8 +158,9 @@ mends a net that the router lengthened by a faster flavour of its driver
 (runs E6 to E12, `runs/e6_top_eco_rounds.rst`).
 
 `make signoff` from a clean checkout ran without a stop in runs C5 (commit
-61ca37a), C8 (commit 82a0e3b, 11,853 s) and C9 (12,127 s, both revisions,
-`runs/c9_clean_signoff.rst`). Run C7 lost its top's detailed route to the
+61ca37a), C8 (commit 82a0e3b, 11,853 s), C9 (12,127 s, both revisions,
+`runs/c9_clean_signoff.rst`) and C10 (commit 2785e8a, 16,375 s, both
+revisions, `runs/c10_clean_signoff.rst`). Run C7 lost its top's detailed route to the
 kernel's out-of-memory kill beside trial runs, and the earlier attempts (C1
 to C4, C6) stopped in the top's tree stage, detailed route or repair
 rounds.
@@ -165,7 +168,9 @@ rounds.
 Synthesis now gives one netlist for one RTL (`flow/canon_netlist.py`
 numbers the unnamed nets in a fixed order; five syntheses of the slice gave
 one file), and the slice's global placement repeats exactly at a fixed
-thread count, so a rebuild is the same layout up to placement. The known
+thread count, so a rebuild is the same layout up to placement. The
+slice's tree stage is not: at 8 threads it gave four different databases
+in four runs on one input (C10's record, section 2). The known
 weaknesses are listed in `signoff/pending` and in the run records.
 
 ## Use
