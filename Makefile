@@ -54,7 +54,7 @@ kit: $(KIT_COPIES)
 # stamp of its own inputs. A stage reruns when the content of those inputs
 # changes, or when the checkpoint that it starts from is rebuilt.
 
-FLOW_COMMON := flow/kit.tcl flow/stamp.sh
+FLOW_COMMON := flow/kit.tcl flow/mirror.tcl flow/stamp.sh
 
 # Synthesis: $(1) level, $(2) RTL files, $(3) other inputs
 define synth_stage

@@ -172,7 +172,7 @@ repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
     -max_buffer_percent 20
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -6,7 +6,7 @@ source flow/open.tcl
 
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/kit.tcl
+source flow/mirror.tcl
 source $::env(CONFIG)
 source flow/checks.tcl
 set_thread_count $::env(NUM_THREADS)

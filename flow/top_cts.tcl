@@ -763,7 +763,7 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 global_connect

@@ -7,7 +7,7 @@ source flow/top_open.tcl
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 global_connect

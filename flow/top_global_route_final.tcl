@@ -48,10 +48,10 @@ foreach net [[ord::get_db_block] getNets] {
 puts "global route: $empty nets without pins removed"
 
 # detailed_placement in the stage before set 9,206 cells back to their rows'
-# orientation, which the tree stage's optimize_mirroring had flipped; routed
+# orientation, which the tree stage's mirroring had flipped; routed
 # so, the design took 16% more wire (309,520 against 265,890 um) and the
 # tree's upper nets detoured (one 36 um net took 498 um of guides).
-optimize_mirroring
+mirror_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
