@@ -422,6 +422,21 @@ own-canon-fails:
 	! flow/canon_netlist.py tests/cases/canon_collision.v $(OWN_FAULTS)/canon_collision.v 2> $(OWN_FAULTS)/canon_collision.txt
 	grep -q "is also a cell name" $(OWN_FAULTS)/canon_collision.txt
 
+# Two build folders whose layout files are equal pass, also when their
+# stage databases differ and when their SPEF differs in the *DATE line
+# alone; a moved cell, a missing SPEF and a folder without layout files fail
+own-compare-fails:
+	@mkdir -p $(OWN_FAULTS)
+	scripts/compare_builds.sh tests/cases/compare_a tests/cases/compare_b > $(OWN_FAULTS)/compare_b.txt
+	grep -q "^differs  trg_slice/5_3_detail_route.odb (database)$$" $(OWN_FAULTS)/compare_b.txt
+	scripts/compare_builds.sh tests/cases/compare_a tests/cases/compare_date > $(OWN_FAULTS)/compare_date.txt
+	! scripts/compare_builds.sh tests/cases/compare_a tests/cases/compare_def > $(OWN_FAULTS)/compare_def.txt
+	grep -q "FAIL, 1 of 2 files differ or are missing; first: trg_slice/6_final.def" $(OWN_FAULTS)/compare_def.txt
+	! scripts/compare_builds.sh tests/cases/compare_a tests/cases/compare_missing > $(OWN_FAULTS)/compare_missing.txt
+	grep -q "^missing  trg_slice/6_final.spef$$" $(OWN_FAULTS)/compare_missing.txt
+	! scripts/compare_builds.sh tests/cases/compare_a/trg_slice tests/cases/compare_b > $(OWN_FAULTS)/compare_empty.txt
+	grep -q "FAIL, no netlist, DEF, SPEF or view" $(OWN_FAULTS)/compare_empty.txt
+
 own-clock-reference-fails: | kit
 	@mkdir -p $(OWN_FAULTS)
 	! CORNER=SS CONFIG=flow/top_config.tcl BLOCK_VIEWS=$(TOP_VIEWS) INPUT=$(TOP_FINAL_ODB) \
@@ -472,9 +487,9 @@ own-macro-place-fails:
 own-fails:
 	$(MAKE) --no-print-directory own-xprop-fails own-scan-fails own-clock-slew-fails \
 	  own-flat-timing-fails own-targets-fails own-canon-fails own-clock-reference-fails \
-	  own-eco-limits-fails own-handoff-fails own-macro-place-fails
+	  own-eco-limits-fails own-handoff-fails own-macro-place-fails own-compare-fails
 	@echo "own-fails: every planted fault failed its check"
 
 .PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-canon-fails
 .PHONY: own-clock-reference-fails own-fails own-eco-limits own-eco-limits-fails own-handoff-fails
-.PHONY: own-macro-place-fails
+.PHONY: own-macro-place-fails own-compare-fails

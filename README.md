@@ -183,7 +183,7 @@ Make `build/` a link to a cache folder before a long run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, the four-state reset simulation, the netlist-ordering script on its planted faults, and the comparison of the production limits with the base limits, on a planted fault too |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, the four-state reset simulation, the netlist-ordering script on its planted faults, the comparison of the production limits with the base limits, on a planted fault too, and the build comparison on its planted cases |
 | `make slice-final` | the slice to GDS (`build/trg_slice/6_final.*`) |
 | `make slice-views` | the slice's LEF, Liberty per corner, netlist and SPEF for the top |
 | `make top-place` | the top through placement with the slice's views |
@@ -196,6 +196,7 @@ Make `build/` a link to a cache folder before a long run.
 | `make own-checks` | the project's own checks on what the build holds |
 | `make own-signoff-eco` | the own checks of the final layouts on the ECO revision with the production SDCs (`build/own_eco`), and the check that the ECO moved no macro |
 | `make own-fails` | shows that each own check fails on its planted fault, and that the netlist ordering script stops on a bad netlist |
+| `scripts/compare_builds.sh A B` | compares two build folders file by file: netlists, DEF, SPEF (without its date line) and slice views decide; stage databases are listed but do not decide |
 
 `make signoff` runs in three steps. The slice is built first, with the
 top's synthesis beside it. The slice's sign-off, its ECO and the ECO's
