@@ -44,7 +44,42 @@ set_load 4 [all_outputs]
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set smp_clock [at_mean_arrival clk_smp]
+
+# Sign-off times each corner in a session of its own and counts that
+# corner's port budgets from the register nearest its mean clock arrival.
+# In the flow's sessions of the slow and the fast corner, at_mean_arrival
+# takes the register nearest both means: on run C11's final top that one
+# lay 1.8 ps later at the slow corner than sign-off's, and with the
+# constraints read before the SPEF 9.1 ps later, so that scan_out[18] read
+# +2.5 ps in the flow and -6.5 ps at sign-off. A port delay holds one
+# reference pin per clock edge, so one register serves both bounds; where
+# the session holds the slow corner ss beside others, it is the register
+# nearest the slow corner's mean, where setup is judged. A session of one
+# corner takes at_mean_arrival's.
+proc slow_corner_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] < 2 || ![dict exists $means ss]} {
+        return [at_mean_arrival $clock]
+    }
+    set mean [dict get $means ss]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name ss]} {
+            continue
+        }
+        set off [expr {abs([dict get $rising $name ss] - $mean)}]
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        return [at_mean_arrival $clock]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    set ::clock_arrival::chosen($name,$label) $pin
+    return [list -clock $name -reference_pin $pin]
+}
+
+set smp_clock [slow_corner_reference clk_smp]
 
 set sample_inputs [get_ports {smp_valid[*] smp_data[*]}]
 set_input_delay {*}$smp_clock -max 376 $sample_inputs
@@ -61,7 +96,7 @@ set_output_delay {*}$smp_clock -min 0   $trigger_outputs
 # Register clock interface
 # ----------------------------------------------------------------------------
 
-set reg_clock [at_mean_arrival clk_reg]
+set reg_clock [slow_corner_reference clk_reg]
 
 set register_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
@@ -89,8 +124,8 @@ set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk_smp]
 # Each domain's scan enables are timed against its own clock. Against the
 # other clock they would fall under the crossing bound of one sample period,
 # although scan_en is static in both modes and crosses nothing.
-set_input_delay {*}[at_mean_arrival clk_reg] -max 0 -add_delay [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_reg] -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_clock -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_clock -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk_smp] -through [get_ports scan_en] -to [get_clocks clk_reg]
 set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_smp]
 

@@ -27,6 +27,10 @@ write_spef $base.spef
 foreach corner $corners {
     read_spef -corner $corner $base.spef
 }
+# The port budgets count from the register nearest the mean arrival on the
+# extracted clock, as sign-off picks it; read before the SPEF, they counted
+# from a register 9.1 ps later at the slow corner in run C11
+read_constraints $flow_sdc
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} > $report_dir/$stage.setup.rpt
