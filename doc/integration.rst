@@ -296,10 +296,12 @@ behind them leave the mean (``clk_reg`` kept 10 of its 89 registers in run T12).
 ====================
 
 Both levels of both revisions are built by one ``make signoff`` from one
-checkout (run C10; see the project's run records of C10). A rebuild does
-not give the same layout, because the slice's clock tree stage does not
-repeat at several threads, so the figures here belong to C10's
-databases. The following are not yet delivered:
+checkout (run C10; see the project's run records of C10), and the figures
+here belong to C10's databases. The flow has changed since: its cell
+mirroring now repeats from run to run, and the top counts its port
+budgets from the register that sign-off picks. A rebuild therefore gives
+other layouts than C10's; run C11's slices pass sign-off, and its top
+missed one output by 6.5 ps before the second change. The following are not yet delivered:
 
 - the measured static drop at the feed points
 - the insertion delay for each corner (Saltarello-TRG Specification,

@@ -150,6 +150,17 @@ stage repeats, a clean run can give another layout and, through the
 narrow band of ``eco_changed_pct``, fail the top ECO's ``record`` check
 while every other check passes.
 
+Correction, from the record of run C11 (section 2): the conclusion above
+is wrong. Two more runs of the stage at 8 threads, each writing its
+database after every step, gave byte-equal databases up to the last
+``detailed_placement`` and two different ones after ``optimize_mirroring``.
+That command takes nets of equal length in the order of a hash table
+keyed by the nets' memory addresses, and the multi-threaded steps before
+it leave the heap differently from run to run; at one thread they leave
+it the same, which is why that row repeats and why setting the mirroring
+alone to one thread did not help. The flow now mirrors with a pass of its
+own that takes equal nets in database id order (``flow/mirror.tcl``).
+
 3 Recorded figures and release
 ==============================
 

@@ -77,6 +77,8 @@ area without fill and taps.
    C9e   top ECO of C9 with the mend  sign-off, PASS            +13.1     0         +4.7     n/a      0     2,746
    C10   make signoff, one commit     sign-off, top ECO record  +10.4     0         +14.3    0        0     2,707
    C10e  top ECO of C10               sign-off, record miss     +9.0      0         +5.7     n/a      0     2,757
+   C11   make signoff, own mirroring  sign-off, top slack FAIL  -6.5      -6.5      +11.7    0        0     2,695
+   C11b  second clone beside C11      slice fill, stopped       n/a       n/a       n/a      n/a      n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -124,7 +126,11 @@ route, E12's after its mend. C9's are its top's sign-off (its slice and
 the slice's ECO repeat C8 and E3), and C9e's the sign-off of the top's
 ECO revision (hold at FF with 10 ps). C10's are its top's sign-off and
 C10e's the sign-off of its top's ECO revision, which failed only the
-``record`` figure of changed cells (2.34% against C9e's 2.49%).
+``record`` figure of changed cells (2.34% against C9e's 2.49%). C11's
+are its top's sign-off, which failed ``slack`` on one output; its slices
+passed every check. C11b was a second clean run of the same commit,
+stopped after the slice's fill stage once it had shown where the two
+runs' databases part.
 
 2 Records
 =========
@@ -156,10 +162,12 @@ C10e's the sign-off of its top's ECO revision, which failed only the
 * E6 to E12: e6_top_eco_rounds.rst
 * C9 and C9e: c9_clean_signoff.rst
 * C10 and C10e: c10_clean_signoff.rst
+* C11 and C11b: c11_clean_signoff.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by
-``signoff run --record``. Every row is C10's: ``signoff run -j 6 --record``
-for the top and its ECO and ``-j 4`` for the slice and its ECO, on C10's
-layouts, each with its own ``--out``. They replaced the rows of earlier
-runs, the top's from C8t and its ECO's from C9e.
+``signoff run --record``. The slice's and its ECO's rows are C11's
+(``signoff run -j 4 --record`` on C11's layouts, each with its own
+``--out``). The top's and its ECO's are C10's (``-j 6``, on C10's
+layouts), which replaced those of C8t and C9e; C11's top missed
+``slack`` and was not recorded.

@@ -35,31 +35,31 @@ saltarello_trg_eco,wire_length_um,221306
 trg_slice,bench_cycles,3002
 trg_slice,bench_edges_per_cycle,8
 trg_slice,bench_latency_cycles,13
-trg_slice,cell_area_um2,4081.51
+trg_slice,cell_area_um2,4081.7
 trg_slice,core_area_um2,8397.5
 trg_slice,die_area_um2,8823.23
 trg_slice,excepted_endpoints,0
 trg_slice,exceptions,1
-trg_slice,hold_slack_ns,0.011176
+trg_slice,hold_slack_ns,0.011862
 trg_slice,period_ns,0.941
-trg_slice,power_mw,22.3997
-trg_slice,setup_slack_ns,0.030033
+trg_slice,power_mw,22.4012
+trg_slice,setup_slack_ns,0.031478
 trg_slice,synth_cells,28064
 trg_slice,timed_endpoints,13094
-trg_slice,wire_length_um,160655
+trg_slice,wire_length_um,160673
 trg_slice_eco,bench_cycles,3002
 trg_slice_eco,bench_edges_per_cycle,8
 trg_slice_eco,bench_latency_cycles,13
-trg_slice_eco,cell_area_um2,4128.05
+trg_slice_eco,cell_area_um2,4128.21
 trg_slice_eco,core_area_um2,8397.5
 trg_slice_eco,die_area_um2,8823.23
-trg_slice_eco,eco_changed_pct,1.93631
+trg_slice_eco,eco_changed_pct,1.93619
 trg_slice_eco,excepted_endpoints,0
 trg_slice_eco,exceptions,1
-trg_slice_eco,hold_slack_ns,0.005935
+trg_slice_eco,hold_slack_ns,0.005794
 trg_slice_eco,period_ns,0.941
-trg_slice_eco,power_mw,22.4106
-trg_slice_eco,setup_slack_ns,0.030231
+trg_slice_eco,power_mw,22.4122
+trg_slice_eco,setup_slack_ns,0.031264
 trg_slice_eco,synth_cells,28064
 trg_slice_eco,timed_endpoints,13094
-trg_slice_eco,wire_length_um,163025
+trg_slice_eco,wire_length_um,163103

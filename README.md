@@ -23,20 +23,31 @@ documents and in `runs/signoff.csv`. `signoff run --release` passes at
 every level of both revisions at 3dbb9d4 on C10's build folder, every own
 check passes on both revisions, and the hand-off views of both are built
 (`runs/c10_clean_signoff.rst`). Release 1.0 (commit 9a36aba) rests on runs
-C9 and C9e, whose layouts differ from C10's. Later commits change the
-README and the records alone.
+C9 and C9e, whose layouts differ from C10's. The commits after 6e3d0ba
+change the flow (below), so a rebuild at them no longer gives C10's
+layouts; release 1.1 stays at 3dbb9d4.
 
 C10 gave `SIGNOFF PASS` for `trg_slice` (28 passed, setup +30.0 ps at SS,
 hold +11.2 ps at FF), `trg_slice_eco` (29) and `saltarello_trg` (29, setup
 +10.4 ps, hold +14.3 ps), and for the top's ECO every check but one
 figure of `record`: its share of changed cells (2.34%) lay outside the
-band of the figure recorded from C9e (2.49%). The rows of
-`runs/signoff.csv` now come from C10. C10's layout differs from C9's because the
-slice's tree stage does not repeat at 8 threads: on one input it gave four
-databases in four runs, and one database in four runs at one thread. The
-step at fault was not found, so a clean rebuild can give another layout. Open: one
-`make signoff` at one commit in which every level passes, the `record`
-check included. `signoff/pending` is empty.
+band of the figure recorded from C9e (2.49%). C10's layout differed from
+C9's because the placer's `optimize_mirroring` takes nets of equal length
+in the order of their memory addresses, which the multi-threaded steps
+before it leave differently from run to run. The flow now mirrors with
+a pass of its own (`flow/mirror.tcl`), and repeats of every stage that
+was tried give the same layout (`runs/c11_clean_signoff.rst`).
+
+Run C11 (`make signoff` from a clean clone of commit f9d909b, with that
+pass) gave `SIGNOFF PASS` for `trg_slice` and `trg_slice_eco` against
+C10's recorded figures, whose rows now come from C11, and failed the
+base top on one output, `scan_out[18]`, at -6.5 ps at SS: the flow's
+report read it at +2.5 ps, because it counted the port budget from
+another register than sign-off's. The top's flow now picks sign-off's
+register (commit 18273a7), which has not yet been through a `make
+signoff`. Open: one `make signoff` with it to record the top's figures,
+and one more in which every level passes, the `record` check included.
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -167,11 +178,15 @@ rounds.
 
 Synthesis now gives one netlist for one RTL (`flow/canon_netlist.py`
 numbers the unnamed nets in a fixed order; five syntheses of the slice gave
-one file), and the slice's global placement repeats exactly at a fixed
-thread count, so a rebuild is the same layout up to placement. The
-slice's tree stage is not: at 8 threads it gave four different databases
-in four runs on one input (C10's record, section 2). The known
-weaknesses are listed in `signoff/pending` and in the run records.
+one file). Run C11's record shows the stages after it repeating: the
+slice's to its ECO and the top's to its final stage gave the same layout
+when run again on the same input at the same thread count, and the only
+byte differences found in a database were the router's pin access lists
+after the slice's global route repair, which the detailed route does not
+follow (`scripts/compare_builds.sh` compares two build folders by their
+layout files). The top's repair rounds 2 to 4, its ECO and the sign-off
+runs were not repeated. The known weaknesses are listed in
+`signoff/pending` and in the run records.
 
 ## Use
 
