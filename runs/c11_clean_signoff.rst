@@ -16,15 +16,22 @@ and from 23:18 the ``signoff run --record`` runs of section 4 at a low
 one. The clone was not touched during the run, except that the record
 runs wrote ``runs/signoff.csv`` there after ``make signoff`` had judged
 the level in question. It started at 21:22 and had not ended when this
-record was written at 01:45, five hours and 23 minutes in, its top's ECO
-in detailed route; it stops with the session, so the top ECO's sign-off
-and the own checks of C11 did not run. Its status lines by then:
+record was written, its own checks of the ECO revision still running;
+it stops with the session. Its status lines by then:
 
 .. code-block:: text
 
    trg_slice sign-off PASS: SIGNOFF PASS trg_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    trg_slice_eco sign-off PASS: SIGNOFF PASS trg_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    saltarello_trg sign-off FAIL: SIGNOFF FAIL saltarello_trg (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+   saltarello_trg_eco sign-off FAIL: SIGNOFF FAIL saltarello_trg_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+   own checks FAIL
+
+The own checks of the base revision failed on flat timing alone, on the
+same output (``SS func flat_timing: FAIL, setup WNS -6.2 ps``); hold
+passed at every corner (+4.3 ps at FF), and clock slew, scan shift,
+X-propagation and the targets passed (hold buffers 7.23% of the top's
+cell area, slice channels 10.04 um).
 
 Both slice levels passed every check, ``record`` included, against the
 figures recorded from C10, although their layouts differ from C10's by
@@ -33,6 +40,16 @@ failed ``slack`` on one output::
 
    FAIL  slack        41 of 42 items passed, 70 s
            fail output_setup/func/SS: -0.00653 ns (at least 0), u_record_out.rec_data[12]/QN to scan_out[18]; 1 of 116 endpoints miss, by 0.00653 ns in all
+
+The top's ECO revision passed ``slack`` (setup +8.4 ps at SS, hold
++3.1 ps at FF with 10 ps) and every other check but one figure of
+``record``, its share of changed cells against C10e's::
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail eco_changed_pct: 2.5499, recorded as 2.3359 (within 0.0467)
+
+Its ECO reads the SPEF before the constraints, so it saw the port path at
+-4.7 ps and repaired it to +10.1 ps before its route (section 1).
 
 1 Results
 =========
@@ -54,7 +71,18 @@ and of its ``--record`` run, which agree; the top's are its sign-off's.
    Top hold WNS at FF, 5 ps (ps)                +14.3        +11.7
    Top cell area (um2)                          2,707.4      2,694.9
    Top power (mW)                               107.35       107.25
+   Top ECO setup WNS at SS (ps)                 +9.0         +8.4
+   Top ECO hold WNS at FF, 10 ps (ps)           +5.7         +3.1
+   Top ECO worst data slew (ps)                 117.5        112.5
+   Top ECO cells changed (% of the sign-off)    2.34         2.55
+   Top ECO hold buffers (% of cell area)        7.45         7.10
    ============================================ ============ ============
+
+The top's ECO stage report (``7_eco.rpt``): 78 data nets over 120 ps
+before (worst 144.2 ps) and none after (worst 112.5 ps routed), 450
+buffers added, 49 cells resized and one removed, 500 cells changed
+(2.43% of 20,583 in the stage's count), setup -4.7 ps before the repair
+in its own reading, +10.1 ps repaired and +8.4 ps routed.
 
 The top's miss is a port path: the record output register
 ``u_record_out.rec_data[12]`` drives ``scan_out[18]`` through twelve
@@ -143,7 +171,7 @@ runs. In C11 the pass mirrored:
 3 Repeats of the later stages
 =============================
 
-Three kinds of repeat were run beside C11, all at 8 threads (4 in the
+Two kinds of repeat were run beside C11, all at 8 threads (4 in the
 slice's ECO, 12 in the top's route repair, as ``make`` sets them).
 
 **A second clean run.** C11b was a second clone of f9d909b started two
@@ -190,23 +218,23 @@ compared.
    ``saltarello_trg`` clock sinks             same     same
    ``saltarello_trg`` final                   same     same
    ``trg_slice`` ECO, its three sessions      same     same
+   ``saltarello_trg`` ECO, its five sessions  same     same
    ========================================== ======== ========
 
-The top's repair rounds 2 to 4 run the script of round 1 on later
-inputs and were not repeated. The top's ECO was not repeated: its rerun
-waited for C11's top ECO, which had not ended when this record was
-written. In the first three rows the scratch copy also wrote the slice's
-slow-corner view again, because the copied scripts had new file dates;
-it came out equal in content (the top stages' input stamps hash it and
-did not change).
+The top's repair rounds 2 to 4 run the script of round 1 on later inputs
+and were not repeated. In the first three rows the scratch copy also
+wrote the slice's slow-corner view again, because the copied scripts had
+new file dates; it came out equal in content (the top stages' input
+stamps hash it and did not change).
 
 **What this shows and what not.** Every stage that was repeated gave
-C11's layout again, and the only byte differences found in a database
-are the pin access lists of the slice's global route stage, which are not
-part of the layout and which the detailed route did not follow. One
-repeat of each stage is one sample: a difference that shows in fewer
-than half of the runs could have been missed. The sign-off stages and
-the own checks were not repeated here.
+C11's layout again, the ECO stages of both levels included, and the only
+byte differences found in a database are the pin access lists of the
+slice's global route stage, which are not part of the layout and which
+the detailed route did not follow. One repeat of each stage is one
+sample: a difference that shows in fewer than half of the runs could
+have been missed. The sign-off stages and the own checks were not
+repeated here.
 
 4 Recorded figures
 ==================
@@ -230,8 +258,8 @@ recorded (a record run of it was started and stopped).
 5 Not run, and what is left
 ===========================
 
-- C11's top ECO, its sign-off and the own checks of both revisions did
-  not run to the end; the session ended first.
+- C11's own checks of the ECO revision did not run to the end; the
+  session ended first.
 - The top's flow now counts its port budgets from the register that
   sign-off picks (commit 18273a7, after C11): the final stage reads the
   constraints again after its SPEF, and where a session holds the slow
@@ -243,8 +271,10 @@ recorded (a record run of it was started and stopped).
   constraints read after the SPEF then picks ``u_ingress.data_q[434]``
   and reads ``scan_out[18]`` at -6.53 ps, as sign-off does. It changes
   the top's layout from its tree stage on and has not been through a
-  ``make signoff``.
+  ``make signoff``. A scratch build of the top with it from C11's slice,
+  run to the final global route stage, ran without error, and its stages
+  before the tree gave C11's databases to the byte.
 - With that change, one ``make signoff`` to record the top's figures,
   and one more, which can then pass every level with ``record``.
 - Each stage was repeated once; the top's repair rounds 2 to 4, the
-  top's ECO, the sign-off runs and the own checks were not repeated.
+  sign-off runs and the own checks were not repeated.

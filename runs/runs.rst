@@ -78,6 +78,7 @@ area without fill and taps.
    C10   make signoff, one commit     sign-off, top ECO record  +10.4     0         +14.3    0        0     2,707
    C10e  top ECO of C10               sign-off, record miss     +9.0      0         +5.7     n/a      0     2,757
    C11   make signoff, own mirroring  sign-off, top slack FAIL  -6.5      -6.5      +11.7    0        0     2,695
+   C11e  top ECO of C11               sign-off, record miss     +8.4      0         +3.1     n/a      0     2,748
    C11b  second clone beside C11      slice fill, stopped       n/a       n/a       n/a      n/a      n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
@@ -128,7 +129,9 @@ ECO revision (hold at FF with 10 ps). C10's are its top's sign-off and
 C10e's the sign-off of its top's ECO revision, which failed only the
 ``record`` figure of changed cells (2.34% against C9e's 2.49%). C11's
 are its top's sign-off, which failed ``slack`` on one output; its slices
-passed every check. C11b was a second clean run of the same commit,
+passed every check. C11e's are the sign-off of its top's ECO revision
+(hold at FF with 10 ps), which failed only the ``record`` figure of
+changed cells (2.55% against C10e's 2.34%). C11b was a second clean run of the same commit,
 stopped after the slice's fill stage once it had shown where the two
 runs' databases part.
 
@@ -162,7 +165,7 @@ runs' databases part.
 * E6 to E12: e6_top_eco_rounds.rst
 * C9 and C9e: c9_clean_signoff.rst
 * C10 and C10e: c10_clean_signoff.rst
-* C11 and C11b: c11_clean_signoff.rst
+* C11, C11e and C11b: c11_clean_signoff.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by

@@ -43,7 +43,9 @@ pass) gave `SIGNOFF PASS` for `trg_slice` and `trg_slice_eco` against
 C10's recorded figures, whose rows now come from C11, and failed the
 base top on one output, `scan_out[18]`, at -6.5 ps at SS: the flow's
 report read it at +2.5 ps, because it counted the port budget from
-another register than sign-off's. The top's flow now picks sign-off's
+another register than sign-off's. Its top ECO repaired that path and
+passed every check but one figure of `record` (2.55% of cells changed
+against C10e's 2.34%; setup +8.4 ps, hold +3.1 ps with 10 ps). The top's flow now picks sign-off's
 register (commit 18273a7), which has not yet been through a `make
 signoff`. Open: one `make signoff` with it to record the top's figures,
 and one more in which every level passes, the `record` check included.
@@ -179,13 +181,13 @@ rounds.
 Synthesis now gives one netlist for one RTL (`flow/canon_netlist.py`
 numbers the unnamed nets in a fixed order; five syntheses of the slice gave
 one file). Run C11's record shows the stages after it repeating: the
-slice's to its ECO and the top's to its final stage gave the same layout
+slice's and the top's, their ECO stages included, gave the same layout
 when run again on the same input at the same thread count, and the only
 byte differences found in a database were the router's pin access lists
 after the slice's global route repair, which the detailed route does not
 follow (`scripts/compare_builds.sh` compares two build folders by their
-layout files). The top's repair rounds 2 to 4, its ECO and the sign-off
-runs were not repeated. The known weaknesses are listed in
+layout files). The top's repair rounds 2 to 4 and the sign-off runs were
+not repeated. The known weaknesses are listed in
 `signoff/pending` and in the run records.
 
 ## Use
