@@ -29,9 +29,13 @@ it stops with the session. Its status lines by then:
 
 The own checks of the base revision failed on flat timing alone, on the
 same output (``SS func flat_timing: FAIL, setup WNS -6.2 ps``); hold
-passed at every corner (+4.3 ps at FF), and clock slew, scan shift,
+passed at every corner (+4.3 ps at FF), and clock slew (worst 79.2 ps
+in the top and 64.5 ps in the slice at SS, against 80 ps), scan shift,
 X-propagation and the targets passed (hold buffers 7.23% of the top's
-cell area, slice channels 10.04 um).
+cell area, slice channels 10.04 um). Of the ECO revision's own checks,
+those that had ended by then passed: scan shift of both levels, clock
+slew at every corner (79.2 ps at SS in the top), and flat timing at SS
+(setup +8.4 ps, hold +24.2 ps) and TT.
 
 Both slice levels passed every check, ``record`` included, against the
 figures recorded from C10, although their layouts differ from C10's by
