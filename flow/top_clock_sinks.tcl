@@ -41,6 +41,9 @@ exec -ignorestderr openroad -no_init -no_splash -threads $::env(NUM_THREADS) -ex
 foreach corner $corners {
     read_spef -corner $corner $input_spef
 }
+# The port budgets count from the register that sign-off picks on the
+# extracted clock, as in the route repair
+read_constraints $flow_sdc
 
 # ----------------------------------------------------------------------------
 # Start

@@ -58,6 +58,10 @@ remove_fillers
 # ----------------------------------------------------------------------------
 
 time_on_global_routes $rerouted
+# The port budgets count from the register that sign-off picks on the
+# extracted clock, which the constraints read above had no parasitics for
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
 set routed [eco_figures $slew_limit $slew_target]
 print_figures "globally routed, round $round" $routed
 report_checks -scenes ss -path_delay max -group_path_count 10 -format end > $report.groute_setup_$round.rpt

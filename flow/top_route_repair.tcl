@@ -36,6 +36,12 @@ exec -ignorestderr openroad -no_init -no_splash -threads $::env(NUM_THREADS) -ex
 foreach corner $corners {
     read_spef -corner $corner $input_spef
 }
+# The port budgets count from the register nearest the mean arrival on the
+# extracted clock, as sign-off picks it. Read only before the SPEF, the
+# input report counted from another register: on run C11's last round it
+# read scan_out[18] at +1.9 ps, where the extracted reference gave -4.3 ps.
+# The repair itself counts from the reading after the clock repair below.
+read_constraints $flow_sdc
 
 
 proc repair_reports {tag} {
