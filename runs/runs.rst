@@ -80,6 +80,9 @@ area without fill and taps.
    C11   make signoff, own mirroring  sign-off, top slack FAIL  -6.5      -6.5      +11.7    0        0     2,695
    C11e  top ECO of C11               sign-off, record miss     +8.4      0         +3.1     n/a      0     2,748
    C11b  second clone beside C11      slice fill, stopped       n/a       n/a       n/a      n/a      n/a   n/a
+   C12   make signoff, f374c00        slice route, stopped      n/a       n/a       n/a      n/a      n/a   n/a
+   T18   top on C11's slices, 79ac90e sign-off, PASS            +11.6     0         +3.8     0        0     2,701
+   T18e  top ECO of T18               sign-off, record miss     +10.3     0         +5.0     n/a      0     2,753
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -133,7 +136,14 @@ passed every check. C11e's are the sign-off of its top's ECO revision
 (hold at FF with 10 ps), which failed only the ``record`` figure of
 changed cells (2.55% against C10e's 2.34%). C11b was a second clean run of the same commit,
 stopped after the slice's fill stage once it had shown where the two
-runs' databases part.
+runs' databases part. C12 was a clean run of commit f374c00, stopped in
+the slice's detailed route (``runs/t18_top_port_reference.rst``, section
+1). T18's figures are the sign-off command's on the base top built by the
+flow of commit d117d2c from C11's slice databases, with the slices judged
+again in its folder; its ``--record`` run passed every other check. T18e's
+are the sign-off of its ECO revision (hold at FF with 10 ps), which
+failed only the ``record`` figure of changed cells (2.78% against C10e's
+2.34%).
 
 2 Records
 =========
@@ -166,11 +176,15 @@ runs' databases part.
 * C9 and C9e: c9_clean_signoff.rst
 * C10 and C10e: c10_clean_signoff.rst
 * C11, C11e and C11b: c11_clean_signoff.rst
+* C12, T18 and T18e: t18_top_port_reference.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by
 ``signoff run --record``. The slice's and its ECO's rows are C11's
 (``signoff run -j 4 --record`` on C11's layouts, each with its own
-``--out``). The top's and its ECO's are C10's (``-j 6``, on C10's
-layouts), which replaced those of C8t and C9e; C11's top missed
-``slack`` and was not recorded.
+``--out``). The top's and its ECO's are T18's and T18e's (``-j 6``, on
+their layouts in T18's folder, each with its own ``--out``), which
+replaced C10's and C10e's; C11's top missed ``slack`` and was not
+recorded. T18 is not a ``make signoff`` run: its rows stand for the
+layouts that the flow of commit 79ac90e builds from a clean checkout,
+which the next such run has to repeat to pass ``record``.

@@ -46,10 +46,20 @@ report read it at +2.5 ps, because it counted the port budget from
 another register than sign-off's. Its top ECO repaired that path and
 passed every check but one figure of `record` (2.55% of cells changed
 against C10e's 2.34%; setup +8.4 ps, hold +3.1 ps with 10 ps). The top's flow now picks sign-off's
-register (commit 18273a7), which has not yet been through a `make
-signoff`. Open: one `make signoff` with it to record the top's figures,
-and one more in which every level passes, the `record` check included.
-`signoff/pending` is empty.
+register (commit 18273a7), and its route repair, clock sink stage and ECO
+rounds read the constraints again once their parasitics are loaded
+(commit d117d2c).
+
+Run T18 built the top with that flow from C11's slice databases, which a
+clean build repeats to the byte: `SIGNOFF PASS saltarello_trg` (28
+passed, with `--record`; setup +11.6 ps at SS, hold +3.8 ps at FF with
+5 ps), and its ECO T18e passed every check but one figure of `record`
+(2.78% of cells changed against C10e's 2.34%; setup +10.3 ps, hold
++5.0 ps at FF with 10 ps). The top's rows of `runs/signoff.csv` now come
+from T18 and T18e (`runs/t18_top_port_reference.rst`). T18 is not a
+`make signoff`: open is one `make signoff` from a clean checkout in
+which every level of both revisions passes, the `record` check included,
+and the release on it. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -62,9 +72,9 @@ measured it. The runs are described in `runs/runs.rst`.
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
 | Slice setup at SS, 0.941 ns | WNS >= 0 | +30.0 ps (sign-off, extracted); C9 +31.5 ps | C10 (also C6 to C9) |
 | Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.2 ps (sign-off, extracted); C9 +11.9 ps | C10 (also C8, C9) |
-| Top setup at SS | WNS >= 0 | +10.4 ps (sign-off); C9 +2.3 ps, T13 -5.8 ps, C5 -4.9 ps | C10 (also C8t, C9) |
-| Top hold | WNS >= 0 | +14.3 ps at FF (sign-off); C9 +0.85 ps (`trg_arm` into `u_record_out.arm`), T13 -5.5 ps | C10 (also C8t, C9) |
-| Flat timing across the hierarchy | WNS >= 0 | setup +10.4 ps at SS, hold +4.2 ps at FF, both modes (C9 +2.3 and +0.9 ps); C8 -3.3 ps at FF with the check of its commit, whose port reference the slices' registers set | C10, own check |
+| Top setup at SS | WNS >= 0 | +10.4 ps (sign-off); T18 +11.6 ps, C11 -6.5 ps, C9 +2.3 ps, T13 -5.8 ps, C5 -4.9 ps | C10 (also C8t, C9, C11, T18) |
+| Top hold | WNS >= 0 | +14.3 ps at FF (sign-off); T18 +3.8 ps, C9 +0.85 ps (`trg_arm` into `u_record_out.arm`), T13 -5.5 ps | C10 (also C8t, C9) |
+| Flat timing across the hierarchy | WNS >= 0 | setup +10.4 ps at SS, hold +4.2 ps at FF, both modes (T18 +11.6 and +3.8 ps, C9 +2.3 and +0.9 ps); C8 -3.3 ps at FF with the check of its commit, whose port reference the slices' registers set | C10, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
 | Clock slew at every clock pin | at most 80 ps | slice 64.6 ps, top 76.6 ps at SS (C9 77.7 ps, T12 95.7 ps, C5 94.8 ps) | C10, own check |
 | Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C10 (also C8t, C9) |
@@ -81,7 +91,7 @@ measured it. The runs are described in `runs/runs.rst`.
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
 | Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco` (29 passed): hold +5.9 ps at FF, no data net over 120 ps, 1.94% of cells changed (sign-off's count), setup +30.2 ps at SS | C10 (also E3, C9) |
 | Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.92% after its ECO); top 7.59% (7.45% after its ECO; C9 7.21% and 7.09%, C5 16.4%) | C10, own check |
-| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | every check passes but `record` in C10 (section 1 of its record), `SIGNOFF PASS saltarello_trg_eco` in the release run: hold +5.7 ps at FF, setup +9.0 ps at SS (+10.4 ps before), worst data slew 117.5 ps (71 nets over 120 ps before), 468 cells changed (2.26% of 20,714; the sign-off's frozen check counts 2.34%); C9e +13.1 ps setup, 2.49%; E5 -21.2 ps | C10 (C9e, E12, E5 before) |
+| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | every check passes but `record` in C10 (section 1 of its record), `SIGNOFF PASS saltarello_trg_eco` in the release run: hold +5.7 ps at FF, setup +9.0 ps at SS (+10.4 ps before), worst data slew 117.5 ps (71 nets over 120 ps before), 468 cells changed (2.26% of 20,714; the sign-off's frozen check counts 2.34%); C9e +13.1 ps setup, 2.49%; T18e every check but `record`: setup +10.3 ps, hold +5.0 ps, 2.78%; E5 -21.2 ps | C10 (C9e, E12, E5 before; T18e) |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -120,7 +130,18 @@ revisions and `signoff run --release` at every level of both revisions
 (`runs/c9_clean_signoff.rst`). Run C10 is `make signoff` in a clean clone
 of commit 2785e8a, in one invocation, followed in its folder by `signoff
 run --record` and `--release` at every level, and `make handoff` of both
-revisions, at commit 3dbb9d4 (`runs/c10_clean_signoff.rst`).
+revisions, at commit 3dbb9d4 (`runs/c10_clean_signoff.rst`). Run C11
+is `make signoff` in a clean clone of commit f9d909b, in one invocation,
+followed by `signoff run --record` of both slice levels in its folder
+(`runs/c11_clean_signoff.rst`). Run C12 is `make signoff` in a clean
+clone of commit f374c00, stopped in the slice's detailed route. Run T18
+is `make signoff-top` in a copy of C11's build folder with the top's
+stages removed, on the files of commit f374c00 to the top's detailed
+route and of d117d2c from its first repair round on, then the slices'
+sign-off again in that folder, `make own-signoff` and `signoff run
+--record` of the top; run T18e is `make top-eco`, `make
+signoff-top-eco`, `signoff run --record` and `make own-signoff-eco`
+there (`runs/t18_top_port_reference.rst`).
 
 ## Status
 
