@@ -144,6 +144,25 @@ in both modes, clock slew (worst 77.3 ps in the top and 64.5 ps in the slice at 
 top's cell area, scan shift at both levels, X-propagation and the
 floorplan targets.
 
+Two of T18's repair rounds were run once more, side by side, each in a
+scratch copy of T18's clone and build folder with that stage's outputs
+removed, by ``make`` of that stage's database alone from T18's input (12
+threads, as ``make`` sets them), and the two databases compared, also
+written as DEF:
+
+.. table:: T18's repair rounds rebuilt from T18's inputs
+
+   ========================================== ======== ========
+   Stage                                      DEF      Database
+   ========================================== ======== ========
+   ``saltarello_trg`` repair round 2          same     same
+   ``saltarello_trg`` repair round 4          same     same
+   ========================================== ======== ========
+
+With C11's repeats of round 1 and of every other stage, round 3 is the
+only stage of the top's flow that has not been repeated; the sign-off
+runs and the own checks were not repeated either.
+
 The routed base top of T18, drawn by ``flow/top_image.tcl`` from its
 final database in the flow's own stage:
 

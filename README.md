@@ -207,8 +207,9 @@ when run again on the same input at the same thread count, and the only
 byte differences found in a database were the router's pin access lists
 after the slice's global route repair, which the detailed route does not
 follow (`scripts/compare_builds.sh` compares two build folders by their
-layout files). The top's repair rounds 2 to 4 and the sign-off runs were
-not repeated. The known weaknesses are listed in
+layout files). The top's repair rounds 2 and 4 were repeated on run
+T18's inputs and gave its databases to the byte; round 3, the sign-off
+runs and the own checks were not repeated. The known weaknesses are listed in
 `signoff/pending` and in the run records.
 
 ## Use
