@@ -80,16 +80,19 @@ budget is the delay outside the block, and the block meets its paths in the
 rest of the period less 28 ps of setup uncertainty. Every minimum delay is 0.
 
 The table below gives the mean arrival measured on the routed top of run
-C10 with the sign-off command's extraction (``make own-clock-reference``).
-The production revision's ECO leaves the clock tree as it is.
+C13, release 1.2, with the sign-off command's extraction (``make
+own-clock-reference``). The production revision's ECO leaves the clock
+tree as it is; its means, read from the ECO revision's hand-off SDC, lie
+within 0.5 ps of these (``clk_smp`` 383.4, 290.4 and 236.6 ps at SS, TT
+and FF).
 
-.. table:: Mean clock arrival at the top's registers, run C10
+.. table:: Mean clock arrival at the top's registers, run C13
 
    =========== ========= ========= =========
    Clock       SS        TT        FF
    =========== ========= ========= =========
-   ``clk_smp`` 376.2 ps  284.4 ps  231.4 ps
-   ``clk_reg`` 101.2 ps  74.7 ps   59.5 ps
+   ``clk_smp`` 382.9 ps  290.1 ps  236.3 ps
+   ``clk_reg`` 101.2 ps  74.6 ps   59.3 ps
    =========== ========= ========= =========
 
 .. table:: Top-level port budgets
@@ -265,26 +268,29 @@ written from the mode SDC on the routed layout and is kept only if it gives
 every port's setup and hold slack within 0.01 ps of the mode SDC at its
 corner.
 
-The table below gives the reference arrivals of the folder written by
-``make handoff`` from the routed top and slice of run C10, with the flow's
-extraction. Each entry is the early and the late arrival at the reference
-register, in ps. The functional means over the top's registers, from
-``make own-clock-reference`` on the same layout, are those of section 4
-(``clk_smp`` 376.2, 284.4 and 231.4 ps, ``clk_reg`` 101.2, 74.7 and
-59.5 ps at SS, TT and FF).
+The table below gives the reference arrivals of the base revision's folder
+written by ``make handoff`` from the routed top and slice of run C13, with
+the flow's extraction. Each entry is the early and the late arrival at the
+reference register, in ps. The functional means over the top's registers,
+from ``make own-clock-reference`` on the same layout, are those of section 4
+(``clk_smp`` 382.9, 290.1 and 236.3 ps, ``clk_reg`` 101.2, 74.6 and
+59.3 ps at SS, TT and FF).
 
-.. table:: Reference arrivals, run C10
+.. table:: Reference arrivals, run C13, base revision
 
    ========= =========== ===== ================ ================ ================
    Level     Clock       Mode  SS               TT               FF
    ========= =========== ===== ================ ================ ================
-   top       ``clk_smp`` func  348.6 to 403.8   264.4 to 304.3   215.7 to 247.1
-   top       ``clk_smp`` shift 345.7 to 399.6   262.7 to 300.1   213.2 to 244.4
-   top       ``clk_reg`` func  93.3 to 113.7    69.2 to 83.1     55.3 to 65.6
-   top       ``clk_reg`` shift 67.0 to 79.7     50.3 to 59.5     40.6 to 47.7
-   slice     ``clk_smp`` func  234.9 to 277.9   176.1 to 203.6   141.1 to 163.8
-   slice     ``clk_smp`` shift 234.6 to 271.8   174.8 to 201.5   140.9 to 161.7
+   top       ``clk_smp`` func  355.2 to 410.7   270.7 to 309.6   220.1 to 252.5
+   top       ``clk_smp`` shift 350.6 to 405.4   266.0 to 306.3   217.7 to 248.1
+   top       ``clk_reg`` func  94.1 to 114.4    69.7 to 83.5     55.6 to 65.9
+   top       ``clk_reg`` shift 67.7 to 80.5     50.8 to 59.9     41.0 to 48.0
+   slice     ``clk_smp`` func  235.5 to 277.3   175.1 to 204.8   141.8 to 163.3
+   slice     ``clk_smp`` shift 234.5 to 271.6   174.6 to 201.7   140.7 to 161.9
    ========= =========== ===== ================ ================ ================
+
+The production revision's hand-off SDC carries its own arrivals, measured
+the same way on its layout.
 
 Early and late arrivals lie 7 to 13% either side of the mean under the clock
 path derates, which is why the hand-off SDC carries both arrivals and not the
@@ -296,12 +302,9 @@ behind them leave the mean (``clk_reg`` kept 10 of its 89 registers in run T12).
 ====================
 
 Both levels of both revisions are built by one ``make signoff`` from one
-checkout (run C10; see the project's run records of C10), and the figures
-here belong to C10's databases. The flow has changed since: its cell
-mirroring now repeats from run to run, and the top counts its port
-budgets from the register that sign-off picks. A rebuild therefore gives
-other layouts than C10's; run C11's slices pass sign-off, and its top
-missed one output by 6.5 ps before the second change. The following are not yet delivered:
+checkout, in which every level of both revisions passes sign-off (run
+C13, release 1.2; see the project's run record of C13), and the figures
+here belong to C13's databases. The following are not yet delivered:
 
 - the measured static drop at the feed points
 - the insertion delay for each corner (Saltarello-TRG Specification,

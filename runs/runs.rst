@@ -83,6 +83,8 @@ area without fill and taps.
    C12   make signoff, f374c00        slice route, stopped      n/a       n/a       n/a      n/a      n/a   n/a
    T18   top on C11's slices, 79ac90e sign-off, PASS            +11.6     0         +3.8     0        0     2,701
    T18e  top ECO of T18               sign-off, record miss     +10.3     0         +5.0     n/a      0     2,753
+   C13   make signoff, bdd6e60        sign-off, all levels PASS +11.6     0         +3.8     0        0     2,701
+   C13e  top ECO of C13               sign-off, PASS            +10.3     0         +5.0     n/a      0     2,753
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -143,7 +145,10 @@ flow of commit d117d2c from C11's slice databases, with the slices judged
 again in its folder; its ``--record`` run passed every other check. T18e's
 are the sign-off of its ECO revision (hold at FF with 10 ps), which
 failed only the ``record`` figure of changed cells (2.78% against C10e's
-2.34%).
+2.34%). C13's are its top's sign-off and C13e's the sign-off of
+its top's ECO revision (hold at FF with 10 ps), both inside its ``make
+signoff``, in which every level of both revisions passed every
+applicable check, ``record`` included; its slices gave C11's figures.
 
 2 Records
 =========
@@ -177,6 +182,7 @@ failed only the ``record`` figure of changed cells (2.78% against C10e's
 * C10 and C10e: c10_clean_signoff.rst
 * C11, C11e and C11b: c11_clean_signoff.rst
 * C12, T18 and T18e: t18_top_port_reference.rst
+* C13 and C13e: c13_clean_signoff.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by
@@ -187,4 +193,5 @@ their layouts in T18's folder, each with its own ``--out``), which
 replaced C10's and C10e's; C11's top missed ``slack`` and was not
 recorded. T18 is not a ``make signoff`` run: its rows stand for the
 layouts that the flow of commit 79ac90e builds from a clean checkout,
-which the next such run has to repeat to pass ``record``.
+which run C13, ``make signoff`` from a clean clone of commit bdd6e60,
+repeated to the byte and passed ``record`` against.

@@ -12,54 +12,41 @@ controller and for a 512-record buffer read over a register port.
 The channel slice `trg_slice` is hardened once and placed four times under the
 top level `saltarello_trg`.
 
-![The routed top level of run C10, the production stepping: four slices, the record macros on the east edge, the sample bus on the south edge (drawn by flow/top_image.tcl)](runs/pictures/saltarello_trg_c10_eco_routed.png)
+![The routed top level of run C13, the production stepping of release 1.2: four slices, the record macros on the east edge, the sample bus on the south edge (drawn by flow/top_image.tcl from C13's ECO database)](runs/pictures/saltarello_trg_c13_eco_routed.png)
 
 ![The routed channel slice (run C3)](runs/pictures/trg_slice_routed.png)
 
-**Release 1.1** is declared at commit 3dbb9d4, on the layouts of run C10:
-`make signoff` of both revisions from a clean clone of commit 2785e8a
-(16,375 s at NUM_THREADS=8), whose files differ from 3dbb9d4 only in
-documents and in `runs/signoff.csv`. `signoff run --release` passes at
-every level of both revisions at 3dbb9d4 on C10's build folder, every own
-check passes on both revisions, and the hand-off views of both are built
-(`runs/c10_clean_signoff.rst`). Release 1.0 (commit 9a36aba) rests on runs
-C9 and C9e, whose layouts differ from C10's. The commits after 6e3d0ba
-change the flow (below), so a rebuild at them no longer gives C10's
-layouts; release 1.1 stays at 3dbb9d4.
+**Release 1.2** is declared at commit bdd6e60, on the layouts of run C13:
+one `make signoff` of both revisions from a clean clone of that commit
+(18,581 s at NUM_THREADS=8 and ECO_THREADS=4) gave `SIGNOFF PASS` at every
+level of both revisions, the `record` check included, and every own check
+of both revisions passed. `signoff run --release` passed at every level of
+both revisions in C13's folder at that commit, and `make handoff` built
+the hand-off views of both revisions there, which `make handoff-check`
+passes (`runs/c13_clean_signoff.rst`). The commits after bdd6e60 change
+documents only. `signoff/pending` is empty.
 
-C10 gave `SIGNOFF PASS` for `trg_slice` (28 passed, setup +30.0 ps at SS,
-hold +11.2 ps at FF), `trg_slice_eco` (29) and `saltarello_trg` (29, setup
-+10.4 ps, hold +14.3 ps), and for the top's ECO every check but one
-figure of `record`: its share of changed cells (2.34%) lay outside the
-band of the figure recorded from C9e (2.49%). C10's layout differed from
-C9's because the placer's `optimize_mirroring` takes nets of equal length
-in the order of their memory addresses, which the multi-threaded steps
-before it leave differently from run to run. The flow now mirrors with
-a pass of its own (`flow/mirror.tcl`), and repeats of every stage that
-was tried give the same layout (`runs/c11_clean_signoff.rst`).
+C13 gave `SIGNOFF PASS` for `trg_slice` (28 passed; setup +31.5 ps at SS,
+hold +11.9 ps at FF with 5 ps), `trg_slice_eco` (29; hold +5.8 ps with
+10 ps, 1.94% of cells changed), `saltarello_trg` (29; setup +11.6 ps,
+hold +3.8 ps) and `saltarello_trg_eco` (30; setup +10.3 ps, hold +5.0 ps
+with 10 ps, 2.78% of cells changed). Its layouts equal, file for file,
+those of runs C11 (the slice and its ECO) and T18 and T18e (the top and
+its ECO), from which `runs/signoff.csv` was recorded.
 
-Run C11 (`make signoff` from a clean clone of commit f9d909b, with that
-pass) gave `SIGNOFF PASS` for `trg_slice` and `trg_slice_eco` against
-C10's recorded figures, whose rows now come from C11, and failed the
-base top on one output, `scan_out[18]`, at -6.5 ps at SS: the flow's
-report read it at +2.5 ps, because it counted the port budget from
-another register than sign-off's. Its top ECO repaired that path and
-passed every check but one figure of `record` (2.55% of cells changed
-against C10e's 2.34%; setup +8.4 ps, hold +3.1 ps with 10 ps). The top's flow now picks sign-off's
-register (commit 18273a7), and its route repair, clock sink stage and ECO
-rounds read the constraints again once their parasitics are loaded
-(commit d117d2c).
-
-Run T18 built the top with that flow from C11's slice databases, which a
-clean build repeats to the byte: `SIGNOFF PASS saltarello_trg` (28
-passed, with `--record`; setup +11.6 ps at SS, hold +3.8 ps at FF with
-5 ps), and its ECO T18e passed every check but one figure of `record`
-(2.78% of cells changed against C10e's 2.34%; setup +10.3 ps, hold
-+5.0 ps at FF with 10 ps). The top's rows of `runs/signoff.csv` now come
-from T18 and T18e (`runs/t18_top_port_reference.rst`). T18 is not a
-`make signoff`: open is one `make signoff` from a clean checkout in
-which every level of both revisions passes, the `record` check included,
-and the release on it. `signoff/pending` is empty.
+Earlier releases rest on layouts that no single `make signoff` passed at
+every level: release 1.0 (commit 9a36aba) on runs C9 and C9e, whose top
+ECO was built after C9 with a later commit's files, and release 1.1
+(commit 3dbb9d4) on run C10, whose top ECO failed one figure of `record` (its
+share of changed cells against the run before) and passed every check
+with `--release` once C10's figures were recorded. C10's layouts did not
+repeat, because the placer's `optimize_mirroring` took nets of equal
+length in memory order; the flow now mirrors with a pass of its own
+(`flow/mirror.tcl`, run C11). Run C11's top then missed one output by
+6.5 ps at SS, because the flow counted the port budget from another
+register than sign-off's; the top's flow now picks sign-off's register
+and reads its constraints again once the parasitics are loaded (commits
+18273a7 and d117d2c, run T18).
 
 ## Targets and results
 
@@ -70,28 +57,28 @@ measured it. The runs are described in `runs/runs.rst`.
 |---|---|---|---|
 | Edges per channel per cycle | at least 8 | 8.000 | F1, bench workload |
 | Sample bus to trigger record | at most 15 cycles | 13 cycles | F1, bench workload |
-| Slice setup at SS, 0.941 ns | WNS >= 0 | +30.0 ps (sign-off, extracted); C9 +31.5 ps | C10 (also C6 to C9) |
-| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.2 ps (sign-off, extracted); C9 +11.9 ps | C10 (also C8, C9) |
-| Top setup at SS | WNS >= 0 | +10.4 ps (sign-off); T18 +11.6 ps, C11 -6.5 ps, C9 +2.3 ps, T13 -5.8 ps, C5 -4.9 ps | C10 (also C8t, C9, C11, T18) |
-| Top hold | WNS >= 0 | +14.3 ps at FF (sign-off); T18 +3.8 ps, C9 +0.85 ps (`trg_arm` into `u_record_out.arm`), T13 -5.5 ps | C10 (also C8t, C9) |
-| Flat timing across the hierarchy | WNS >= 0 | setup +10.4 ps at SS, hold +4.2 ps at FF, both modes (T18 +11.6 and +3.8 ps, C9 +2.3 and +0.9 ps); C8 -3.3 ps at FF with the check of its commit, whose port reference the slices' registers set | C10, own check |
+| Slice setup at SS, 0.941 ns | WNS >= 0 | +31.5 ps (sign-off, extracted); C10 +30.0 ps | C13 at bdd6e60 (also C6 to C11) |
+| Slice hold at FF, 5 ps uncertainty | WNS >= 0 | +11.9 ps (sign-off, extracted); C10 +11.2 ps | C13 at bdd6e60 (also C8 to C11) |
+| Top setup at SS | WNS >= 0 | +11.6 ps (sign-off); C10 +10.4 ps, C11 -6.5 ps, C9 +2.3 ps, T13 -5.8 ps, C5 -4.9 ps | C13 at bdd6e60 (also C8t, C9 to C11, T18) |
+| Top hold | WNS >= 0 | +3.8 ps at FF (sign-off); C10 +14.3 ps, C9 +0.85 ps (`trg_arm` into `u_record_out.arm`), T13 -5.5 ps | C13 at bdd6e60 (also C8t, C9, C10, T18) |
+| Flat timing across the hierarchy | WNS >= 0 | setup +11.6 ps at SS, hold +3.8 ps at FF, both modes (C10 +10.4 and +4.2 ps, C9 +2.3 and +0.9 ps); C8 -3.3 ps at FF with the check of its commit, whose port reference the slices' registers set | C13 at bdd6e60, own check |
 | Data slew, slice | at most 160 ps | worst 133.1 ps; C1 and C2 missed by 7.2 and 0.1 ps | C3 |
-| Clock slew at every clock pin | at most 80 ps | slice 64.6 ps, top 76.6 ps at SS (C9 77.7 ps, T12 95.7 ps, C5 94.8 ps) | C10, own check |
-| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C10 (also C8t, C9) |
+| Clock slew at every clock pin | at most 80 ps | slice 64.5 ps, top 77.3 ps at SS (C10 76.6 ps, C9 77.7 ps, T12 95.7 ps, C5 94.8 ps) | C13 at bdd6e60, own check |
+| Data slew, top | at most 160 ps | no pin over (sign-off electrical passes); C5 161.4 ps | C13 at bdd6e60 (also C8t to C10) |
 | Slice outline | 2:1 at 53% | 66.42 x 132.84 um, 55.7% | S4 |
 | Slice die area | 8,540 to 8,980 um2 | 8,823 um2 | C6, sign-off goals |
 | Channels between slices | at most 12 um | 10.21 um | T2, own check |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.5% | S3, T2, own check |
 | Static IR drop, slice share | at most 0.5% | VDD 0.403%, VSS 0.411% (C3); VSS 0.585% in the rebuild C2 | C3, C2 |
 | Static IR drop, top share | at most 2.5% | VDD 1.43%, VSS 1.06% | C5, T9 |
-| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check, 16 of 16); C8 62.9 ps at SS on 2 of 585 registers, T13 54.3 ps | C10 (also C8t, C9) |
-| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,966 routed | C10 |
-| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,714 routed without fill and taps | C10 |
+| Top port skew | within 47.05 ps of the mean at every corner | passes (sign-off clocks check, 16 of 16); C8 62.9 ps at SS on 2 of 585 registers, T13 54.3 ps | C13 at bdd6e60 (also C8t to C10) |
+| Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C13 at bdd6e60 |
+| Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,633 routed without fill and taps | C13 at bdd6e60 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
 | Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
-| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco` (29 passed): hold +5.9 ps at FF, no data net over 120 ps, 1.94% of cells changed (sign-off's count), setup +30.2 ps at SS | C10 (also E3, C9) |
-| Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.92% after its ECO); top 7.59% (7.45% after its ECO; C9 7.21% and 7.09%, C5 16.4%) | C10, own check |
-| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | every check passes but `record` in C10 (section 1 of its record), `SIGNOFF PASS saltarello_trg_eco` in the release run: hold +5.7 ps at FF, setup +9.0 ps at SS (+10.4 ps before), worst data slew 117.5 ps (71 nets over 120 ps before), 468 cells changed (2.26% of 20,714; the sign-off's frozen check counts 2.34%); C9e +13.1 ps setup, 2.49%; T18e every check but `record`: setup +10.3 ps, hold +5.0 ps, 2.78%; E5 -21.2 ps | C10 (C9e, E12, E5 before; T18e) |
+| Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco` (29 passed): hold +5.8 ps at FF, no data net over 120 ps (worst 112.5 ps; 7 over before), 614 cells changed (1.92% in the stage's count; sign-off's frozen check counts 1.94%), setup +31.3 ps at SS (+31.5 ps before) | C13 at bdd6e60 (also E3, C9 to C11) |
+| Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.91% after its ECO); top 7.37% (7.24% after its ECO) (C10 7.59% and 7.45%, C9 7.21% and 7.09%, C5 16.4%) | C13 at bdd6e60, own check |
+| Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | `SIGNOFF PASS saltarello_trg_eco` (30 passed): hold +5.0 ps at FF, setup +10.3 ps at SS (+11.6 ps before), worst data slew 119.6 ps in the stage's routed reading (83 nets over 120 ps before), 545 cells changed (2.64% of 20,633 in the stage's count; sign-off's frozen check counts 2.78%); C10e +9.0 ps and 2.34%, failing `record` only; E5 -21.2 ps | C13 at bdd6e60 (C10e, C9e, E12, E5 before) |
 
 Runs F1, S1 to S3 and T1 to T3 were made on the files of commit 2cf4916
 (T3 on 6000ba2). Run S4 and the clock tree of run T4 were made on the files
@@ -141,7 +128,11 @@ route and of d117d2c from its first repair round on, then the slices'
 sign-off again in that folder, `make own-signoff` and `signoff run
 --record` of the top; run T18e is `make top-eco`, `make
 signoff-top-eco`, `signoff run --record` and `make own-signoff-eco`
-there (`runs/t18_top_port_reference.rst`).
+there (`runs/t18_top_port_reference.rst`). Run C13 is `make signoff` in
+a clean clone of commit bdd6e60, in one invocation, with `signoff run
+--release` at every level of both revisions and `make handoff` and `make
+handoff-check` of both revisions in its folder at that commit
+(`runs/c13_clean_signoff.rst`).
 
 ## Status
 
@@ -193,8 +184,9 @@ mends a net that the router lengthened by a faster flavour of its driver
 
 `make signoff` from a clean checkout ran without a stop in runs C5 (commit
 61ca37a), C8 (commit 82a0e3b, 11,853 s), C9 (12,127 s, both revisions,
-`runs/c9_clean_signoff.rst`) and C10 (commit 2785e8a, 16,375 s, both
-revisions, `runs/c10_clean_signoff.rst`). Run C7 lost its top's detailed route to the
+`runs/c9_clean_signoff.rst`), C10 (commit 2785e8a, 16,375 s, both
+revisions, `runs/c10_clean_signoff.rst`) and C13 (commit bdd6e60, 18,581 s,
+both revisions, every level passing, `runs/c13_clean_signoff.rst`). Run C7 lost its top's detailed route to the
 kernel's out-of-memory kill beside trial runs, and the earlier attempts (C1
 to C4, C6) stopped in the top's tree stage, detailed route or repair
 rounds.
@@ -207,9 +199,10 @@ when run again on the same input at the same thread count, and the only
 byte differences found in a database were the router's pin access lists
 after the slice's global route repair, which the detailed route does not
 follow (`scripts/compare_builds.sh` compares two build folders by their
-layout files). The top's repair rounds 2 and 4 were repeated on run
-T18's inputs and gave its databases to the byte; round 3, the sign-off
-runs and the own checks were not repeated. The known weaknesses are listed in
+layout files). Run C13, from a clean clone, gave the layout files of
+C11's slices and of T18's top to the byte, every stage of both levels
+and both ECOs included, and the sign-off runs and own checks gave the
+same figures. The known weaknesses are listed in
 `signoff/pending` and in the run records.
 
 ## Use
