@@ -131,10 +131,9 @@ budget of 456 ps after the edge, with the same ten cycles to the next edge.
 -------------------
 
 Every port budget of the block counts from the mean clock arrival at its
-registers. On the routed top of run C5 that arrival was 394.4 ps (SS),
-302.1 ps (TT) and 249.3 ps (FF) after the ``clk_smp`` port, and 101.7 ps,
-74.9 ps and 59.6 ps after the ``clk_reg`` port. The Saltarello-TRG
-Integration Notes give the budgets.
+registers. The Saltarello-TRG Integration Notes, section 4, give that
+arrival for each clock and corner of the delivered layout, with the
+budgets.
 
 3 Timing at the sample bus
 ==========================

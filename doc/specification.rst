@@ -304,7 +304,8 @@ above the mode count. Its count follows every later update of that bin.
 
 The mid level is recomputed at the end of every window of 4096 cycles as
 (min + max + 1) / 2 of the samples taken at the chosen lane during the
-window. It is 128 after reset and CLEAR.
+window. It is 128 after reset and CLEAR. The first window after a sample
+reset ends with the sample of STAMP cycle 4091.
 
 With AUTO set, at the end of each window, if no walk is running, both mode
 counts are at least MODE_MIN and the top mode lies above the base mode, the
@@ -354,7 +355,10 @@ cycle after the registered test is seen. The samples of the five cycles after
 the sample whose update met the threshold are still counted. Updates then
 stop and the operations in flight drain. Both mode counts are halved, and the
 128 words are read and written back halved. One aging walk halves both
-histograms. STATUS[17] is high for 137 cycles. An aging walk does not change
+histograms. STATUS[17] is high for 137 cycles. The walk starts once the
+updates in flight have landed, so when the last r of those five cycles (up to
+four) carry no valid sample and no bin read, it starts and ends r cycles
+earlier, and STATUS[17] is high for 137 - r cycles. An aging walk does not change
 the levels in use, but a window that ends while it runs is not eligible for
 AUTO.
 
@@ -372,11 +376,13 @@ the first sample that the histograms count is that of STAMP cycle 128.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mid level is computed in the last cycle of a window and includes that
-cycle's sample. A window with no valid cycle keeps the mid level. An invalid
+cycle's sample. The first sample of the next window is still split at the old
+mid level. A window with no valid cycle keeps the mid level. An invalid
 cycle counts in neither histogram and in neither the minimum nor the maximum.
 
-AUTO eligibility is tested in the last cycle of a window, and the new levels
-are in use 10 cycles later. With AUTO off, the levels in use follow LEVELS one
+AUTO eligibility is tested in the last cycle of a window, and the levels
+chosen at a window's end are in use from the sample 11 cycles after the
+window's last. With AUTO off, the levels in use follow LEVELS one
 cycle after the register is written, before ``cfg_ack`` is raised.
 
 4.5.6 Bin reads
@@ -424,7 +430,8 @@ In the Boolean mode (TRG_CTRL.MODE = 0) channel c is active at time t when it
 had a violation at a time t' with t' <= t < t' + 8W, where W is TRG_ACTIVE in
 samples (at least 16). A violation of channel c at time t fires when
 TRG_TABLE bit {a3, a2, a1, a0} is 1, where a_d is the activity of channel d
-at t (a_c is 1).
+at t (a_c is 1). Every violation opens its channel's activity window, in
+either mode and whether or not a trigger is accepted.
 
 In the A-then-B mode (TRG_CTRL.MODE = 1) a violation matches A when its
 channel is TRG_A_SEL's channel and its class and kind are enabled in
@@ -436,8 +443,7 @@ pending A condition, whether or not the trigger is accepted, and every A
 violation starts a new one.
 
 A trigger is accepted when TRG_CTRL.ENABLE is 1, ``trg_arm`` is high,
-``trg_holdoff`` is low and no trigger was accepted in the last TRG_HOLDOFF
-cycles. Where several violations fire in one cycle, the earliest is recorded.
+``trg_holdoff`` is low and no holdoff is running. Where several violations fire in one cycle, the earliest is recorded.
 At most one record is made per cycle.
 
 The time of a violation is the time of its edge's closing crossing, as the
@@ -450,9 +456,9 @@ TRG_AB_WIN = 0 the A-then-B mode never fires. The pending A condition is
 cleared while MODE is 0. In the A-then-B mode it starts and ends as described
 above, whatever the values of ENABLE, ``trg_arm`` and ``trg_holdoff``.
 
-With TRG_HOLDOFF = 0 a trigger can be accepted in every cycle. With
-TRG_HOLDOFF = H, a trigger accepted in cycle m makes the cycles m + 1 to
-m + H refuse triggers.
+With TRG_HOLDOFF = 0 a trigger can be accepted in every cycle. A trigger
+accepted in cycle m makes the cycles m + 1 to m + H refuse triggers, where H
+is TRG_HOLDOFF in cycle m.
 
 5.2 Timestamp and record buffer
 -------------------------------
