@@ -29,8 +29,10 @@ ci:
 # level of each revision, then the project's own checks. Takes hours, so it
 # runs outside CI. A failed sign-off, stage or own check does not stop the
 # later ones. The target fails at the end if any failed, and prints its wall
-# time. REVISIONS=base leaves the ECO out.
+# time. REVISIONS=base leaves the ECO out, and SIGNOFF_FLAGS=--record renews
+# the recorded figures after a change that moves them.
 SIGNOFF_JOBS   ?= 6
+SIGNOFF_FLAGS  ?=
 SIGNOFF_STATUS := build/signoff.status
 REVISIONS      ?= base eco
 
@@ -44,7 +46,7 @@ SIGNOFF_LEVELS := trg_slice saltarello_trg $(if $(SIGNOFF_ECO),trg_slice_eco sal
 # does not tell: it ended with 0 on run C4's top, whose verdict was OPEN.
 define signoff_level
 	@mkdir -p $(dir $(SIGNOFF_STATUS))
-	$(SIGNOFF) run -j $(2) signoff/$(1).toml 2>&1 | tee build/signoff_$(1).log || true
+	$(SIGNOFF) run -j $(2) $(SIGNOFF_FLAGS) signoff/$(1).toml 2>&1 | tee build/signoff_$(1).log || true
 	@verdict=$$(grep '^SIGNOFF ' build/signoff_$(1).log | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS"*) result=PASS;; *) result=FAIL;; esac; \
 	echo "$(1) sign-off $$result: $${verdict:-no verdict line}" >> $(SIGNOFF_STATUS)
