@@ -78,19 +78,25 @@ gives the depth of each reset in register stages after its synchronizer.
    ``smp_rst_late`` sample     ``rst_smp_n`` 4     ingress valid bits, timestamp,
                                                    register bus master
    ``smp_reg_rst``  sample     ``rst_reg_n`` 4     start of an access by the bus master
-   ``reg_rst``      register   ``rst_reg_n`` 0     register side of the crossing,
-                                                   ``reg_ack``
-   ``reg_smp_rst``  register   ``rst_smp_n`` 0     start and completion of an access on
+   ``reg_rst``      register   ``rst_reg_n`` 1     register side of the crossing
+   ``reg_smp_rst``  register   ``rst_smp_n`` 1     start and completion of an access on
                                                    the register side
    ================ ========== ============= ===== =====================================
 
 ``smp_rst_late`` is asserted with ``smp_rst`` and released three cycles after
 it. The register reset enters the sample domain through its own synchronizer
-and a chain of the same four stages. Both resets of the register domain act
-straight from their synchronizers, so ``reg_ack`` falls as soon as
-``rst_reg_n`` is asserted, and each is held for one more register clock
-after its synchronizer releases. ``reg_ack`` is the acknowledge register ANDed
-with ``reg_rst``.
+and a chain of the same four stages. Both resets of the register domain
+pass one register stage behind their synchronizers, so every register of the
+crossing takes a reset at the same ``clk_reg`` edge, although the reset is
+asserted at any moment of a cycle. That edge is the first or second after
+assertion, and each reset is held for one more register clock after its
+synchronizer releases. Until that edge the register side can still complete
+an access whose acknowledge it has seen, with that access's read data, and
+take a request. Such a request is executed after a sample reset, and at a
+register reset it is cleared before the sample side can start it.
+``reg_ack`` is the acknowledge register ANDed with the register reset taken
+straight from its synchronizer, so it falls as soon as ``rst_reg_n`` is
+asserted.
 
 3.2 Release sequence
 --------------------
@@ -147,20 +153,20 @@ cases for a reset of length L.
    Reset         Stale level low at the far   Far side's gate closed  Minimum
                  side by                      until at least          L
    ============= ============================ ======================= ========
-   ``rst_reg_n`` 12.8 ns (``req_level``)      L + 5 sample cycles     8.1 ns
+   ``rst_reg_n`` 17.8 ns (``req_level``)      L + 5 sample cycles     13.1 ns
    ``rst_smp_n`` 17.8 ns (acknowledge level)  L + 2 register cycles   7.8 ns
    ============= ============================ ======================= ========
 
-A register reset clears ``req_level`` at most two register cycles (10 ns)
+A register reset clears ``req_level`` at most three register cycles (15 ns)
 after assertion, and the sample side sees it low within three sample cycles
-(2.8 ns), by 12.8 ns. The bus master's gate ``smp_reg_rst`` stays closed
-until at least L + 4.7 ns, so L must be at least 8.1 ns.
+(2.8 ns), by 17.8 ns. The bus master's gate ``smp_reg_rst`` stays closed
+until at least L + 4.7 ns, so L must be at least 13.1 ns.
 
 A sample reset clears the acknowledge level within three sample cycles
 (2.8 ns), and the register side sees it low three register cycles (15 ns)
 later, by 17.8 ns. The register side's gate ``reg_smp_rst`` stays closed until
 at least L + 10 ns, so L must be at least 7.8 ns. A length of 20 ns covers
-both cases with about 12 ns to spare.
+both cases with 6.9 ns to spare.
 
 3.4 Reset of one domain
 -----------------------
@@ -174,12 +180,14 @@ any time.
    Reset         Effect
    ============= ==============================================================
    ``rst_smp_n`` The sample domain restarts as in section 3.2, and each slice
-                 runs its zeroing walk (section 4.5.4). The register side
-                 starts and completes no access while the reset lasts. A
+                 runs its zeroing walk (section 4.5.4). No access is
+                 executed while the reset lasts, and the register side
+                 completes none after its reset edge (section 3.1). A
                  request pending on the register side is executed after the
                  bus master leaves reset, and ``reg_ack`` keeps its level
                  (section 5.3).
-   ``rst_reg_n`` ``reg_ack`` falls at once and ``req_level`` is cleared. The
+   ``rst_reg_n`` ``reg_ack`` falls at once, and ``req_level`` is cleared
+                 at the register side's reset edge or one cycle after. The
                  sample domain runs on, and the slices, trigger, timestamp and
                  record buffer keep their state. An access that the sample side
                  has started is completed without an acknowledge (section 5.3).
@@ -468,7 +476,8 @@ Saltarello-TRG Interface, section 5. Each accepted trigger is driven on
 ``trg_rec_*`` and stored in the record buffer, two ``fakeram_256x64`` banks
 selected by the lowest bit of the record index.
 
-The record's MODE bit is TRG_CTRL.MODE in the cycle of the trigger decision.
+The trigger decision takes TRG_CTRL.ENABLE and TRG_CTRL.MODE of one cycle,
+and the record's MODE bit is TRG_CTRL.MODE in that cycle.
 ``trg_rec_data`` holds the last record while ``trg_rec_valid`` is low, and is
 0 after reset. TRG_COUNT counts every accepted trigger, including the records
 lost to a full buffer.

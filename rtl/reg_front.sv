@@ -7,6 +7,7 @@ module reg_front
 (
   input  logic                     clk_reg,
   input  logic                     rst,
+  input  logic                     rst_async,
   input  logic                     smp_rst,
   input  logic                     scan_en,
   input  logic                     reg_req,
@@ -61,9 +62,9 @@ module reg_front
     end
   end
 
-  // rst is asserted asynchronously, so reg_ack falls as soon as the register
-  // reset begins rather than at the next clock edge.
-  assign reg_ack = acknowledged & ~rst;
+  // reg_ack falls as soon as the register reset begins, a cycle before rst
+  // clears the acknowledge register
+  assign reg_ack = acknowledged & ~rst_async;
 
   // ==========================================================================
   // Held request and read data

@@ -36,18 +36,20 @@ module saltarello_trg
   logic smp_rst_late;
   logic smp_reg_rst;
   logic reg_rst;
+  logic reg_rst_async;
   logic reg_smp_rst;
 
   trg_reset u_reset (
-    .clk_smp      (clk_smp),
-    .clk_reg      (clk_reg),
-    .rst_smp_n    (rst_smp_n),
-    .rst_reg_n    (rst_reg_n),
-    .smp_rst      (smp_rst),
-    .smp_rst_late (smp_rst_late),
-    .smp_reg_rst  (smp_reg_rst),
-    .reg_rst      (reg_rst),
-    .reg_smp_rst  (reg_smp_rst)
+    .clk_smp       (clk_smp),
+    .clk_reg       (clk_reg),
+    .rst_smp_n     (rst_smp_n),
+    .rst_reg_n     (rst_reg_n),
+    .smp_rst       (smp_rst),
+    .smp_rst_late  (smp_rst_late),
+    .smp_reg_rst   (smp_reg_rst),
+    .reg_rst       (reg_rst),
+    .reg_rst_async (reg_rst_async),
+    .reg_smp_rst   (reg_smp_rst)
   );
 
   // ==========================================================================
@@ -80,6 +82,7 @@ module saltarello_trg
   reg_front u_reg_front (
     .clk_reg    (clk_reg),
     .rst        (reg_rst),
+    .rst_async  (reg_rst_async),
     .smp_rst    (reg_smp_rst),
     .scan_en    (scan_en),
     .reg_req    (reg_req),
@@ -298,6 +301,7 @@ module saltarello_trg
   trg_cross u_cross (
     .clk_smp       (clk_smp),
     .rst           (smp_rst),
+    .enable        (trg_enable),
     .mode          (trg_mode),
     .truth_table   (trg_table),
     .active_window (trg_active),
@@ -322,7 +326,6 @@ module saltarello_trg
     .scan_en        (scan_en),
     .trg_arm        (trg_arm),
     .trg_holdoff    (trg_holdoff),
-    .enable         (trg_enable),
     .holdoff_cycles (trg_holdoff_cycles),
     .fire           (fire),
     .fire_pos       (fire_pos),

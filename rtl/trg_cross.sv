@@ -7,6 +7,7 @@ module trg_cross
 (
   input  logic                                      clk_smp,
   input  logic                                      rst,
+  input  logic                                      enable,
   input  logic                                      mode,
   input  logic [15:0]                               truth_table,
   input  logic [15:0]                               active_window,
@@ -192,11 +193,13 @@ module trg_cross
   // Decision register (stage 12)
   // ==========================================================================
 
+  // ENABLE is taken here beside MODE, so that each decision sees one value
+  // of TRG_CTRL
   always_ff @(posedge clk_smp) begin
     if (rst) begin
       fire <= 1'b0;
     end else begin
-      fire <= mode ? sequence_any : boolean_any;
+      fire <= enable && (mode ? sequence_any : boolean_any);
     end
   end
 

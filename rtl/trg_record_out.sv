@@ -10,7 +10,6 @@ module trg_record_out
   input  logic                   scan_en,
   input  logic                   trg_arm,
   input  logic                   trg_holdoff,
-  input  logic                   enable,
   input  logic [15:0]            holdoff_cycles,
   input  logic                   fire,
   input  logic [POS_BITS-1:0]    fire_pos,
@@ -43,7 +42,7 @@ module trg_record_out
   logic [15:0] holdoff_left;
   logic        accept;
 
-  assign accept = fire && enable && arm && !holdoff && holdoff_left == '0;
+  assign accept = fire && arm && !holdoff && holdoff_left == '0;
 
   always_ff @(posedge clk_smp) begin
     if (rst) begin

@@ -11,6 +11,7 @@ module trg_reset (
   output logic smp_rst_late,
   output logic smp_reg_rst,
   output logic reg_rst,
+  output logic reg_rst_async,
   output logic reg_smp_rst
 );
 
@@ -79,9 +80,11 @@ module trg_reset (
   // Register domain distribution
   // ==========================================================================
 
-  // The synchronizer outputs act at once, so that reg_ack cannot rise in the
-  // first register cycle of either reset. The registered copies hold each
-  // reset one cycle past the synchronizer's release.
+  // The synchronizer outputs are asserted at any moment of a clk_reg cycle,
+  // so the register side decides from registered copies alone and every
+  // register behind them takes a reset at the same edge. Only reg_ack is
+  // masked at once, by reg_rst_async. Each copy also holds its reset one
+  // cycle past the synchronizer's release.
   logic reg_rst_held;
   logic reg_smp_rst_held;
 
@@ -90,7 +93,8 @@ module trg_reset (
     reg_smp_rst_held <= ~smp_in_reg_sync_n;
   end
 
-  assign reg_rst     = reg_rst_held | ~reg_sync_n;
-  assign reg_smp_rst = reg_smp_rst_held | ~smp_in_reg_sync_n;
+  assign reg_rst       = reg_rst_held;
+  assign reg_rst_async = reg_rst_held | ~reg_sync_n;
+  assign reg_smp_rst   = reg_smp_rst_held;
 
 endmodule
