@@ -58,6 +58,20 @@ own-xprop:
 .PHONY: own-xprop
 
 # ----------------------------------------------------------------------------
+# Reset split of the register crossing
+# ----------------------------------------------------------------------------
+
+# Every register that decides from an asynchronously asserted reset sees
+# the assertion at its own edge, in every combination
+OWN_RESET_SPLIT ?= build/own_reset_split
+
+own-reset-split:
+	@mkdir -p $(OWN_RESET_SPLIT)
+	scripts/reset_split.sh $(OWN_RESET_SPLIT)/rtl $(TOP_RTL)
+
+.PHONY: own-reset-split
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
@@ -316,6 +330,26 @@ own-xprop-fails:
 	! scripts/xprop.sh $(OWN_FAULTS)/xprop.txt $(patsubst rtl/trg_slice_regs.sv,$(OWN_FAULTS)/xprop/trg_slice_regs.sv,$(TOP_RTL))
 	grep -q "XPROP FAIL u_slice.\.cfg_ack" $(OWN_FAULTS)/xprop/run.log
 
+# The front end before the reset mend, with the top's hookup of that time.
+# A split start repeats the previous access; a split finish returns the
+# previous access's read data and repeats the access after its acknowledge.
+RESET_SPLIT_CASE  := tests/cases/reset_split
+RESET_SPLIT_FAULT := $(OWN_RESET_SPLIT)/before_mend
+RESET_SPLIT_RTL    = $(patsubst rtl/trg_reset.sv,$(RESET_SPLIT_CASE)/trg_reset.sv,\
+                     $(patsubst rtl/reg_front.sv,$(RESET_SPLIT_CASE)/reg_front.sv,\
+                     $(patsubst rtl/saltarello_trg.sv,$(RESET_SPLIT_FAULT)/saltarello_trg.sv,$(TOP_RTL))))
+
+own-reset-split-fails:
+	@mkdir -p $(RESET_SPLIT_FAULT)
+	patch -s -o $(RESET_SPLIT_FAULT)/saltarello_trg.sv rtl/saltarello_trg.sv $(RESET_SPLIT_CASE)/saltarello_trg_hookup.patch
+	! scripts/reset_split.sh $(RESET_SPLIT_FAULT) $(RESET_SPLIT_RTL)
+	grep -q "^reset_split: FAIL, [0-9]* of [0-9]* trials failed" $(RESET_SPLIT_FAULT)/report.txt
+	grep -q "^RESET_SPLIT FAIL rst_smp_n at the start edge .*outcome: access 1 executed again after its acknowledge" \
+	  $(RESET_SPLIT_FAULT)/run.log
+	grep -q "^RESET_SPLIT FAIL rst_smp_n at the finish edge of a read.*outcome: access 2 read da7a0001" \
+	  $(RESET_SPLIT_FAULT)/run.log
+	grep -q "^RESET_SPLIT FAIL rst_reg_n at the start edge .*decision: reset at edge" $(RESET_SPLIT_FAULT)/run.log
+
 own-scan-fails: | kit
 	@mkdir -p $(OWN_FAULTS)
 	TMPDIR=/tmp $(PYTHON) scripts/scan_shift.py --top own_scan --netlist tests/cases/own_scan_good.v \
@@ -492,4 +526,4 @@ own-fails:
 
 .PHONY: own-xprop-fails own-scan-fails own-clock-slew-fails own-flat-timing-fails own-targets-fails own-canon-fails
 .PHONY: own-clock-reference-fails own-fails own-eco-limits own-eco-limits-fails own-handoff-fails
-.PHONY: own-macro-place-fails own-compare-fails
+.PHONY: own-macro-place-fails own-compare-fails own-reset-split-fails

@@ -16,8 +16,8 @@ ci-function-top:
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target \
 	  ci-function-slice ci-function-top ci-slice ci-top own-xprop own-canon-fails \
-	  own-eco-limits own-eco-limits-fails own-compare-fails
-	@echo "ci: 9 passed, 0 failed"
+	  own-eco-limits own-eco-limits-fails own-compare-fails own-reset-split own-reset-split-fails
+	@echo "ci: 11 passed, 0 failed"
 
 .PHONY: ci ci-function-slice ci-function-top
 
