@@ -54,10 +54,12 @@ OP_XFER_RESET   = 0x15
 OP_MEASURE_XFER = 0x16
 OP_WATCHDOG     = 0x17
 OP_HELD_RESET   = 0x18
+OP_SPAN         = 0x19
 
 NO_RECORD  = 0xFFFFFFFF
 XFER_SWEEP = 60
 XFER_EARLY = 24
+XFER_READ  = 4
 SYNC_FLAG  = 1
 END_FLAG   = 4
 
@@ -243,6 +245,17 @@ class Scenario:
         spacing. A reset among them is applied at that cycle exactly."""
         self.items.append(('at', self.cycles + offset, unique(ops), deadline))
 
+    def loose(self, ops, offset=0):
+        """Run ops while the stream goes on, as at() does, where the records
+        depend on the cycle in which the ops land. Over the cycles that the
+        variants give for it, the bench holds every record to the fields of
+        the new settings, in each cycle from the first record on."""
+        delays = [variant['delay'] for variant in VARIANTS]
+        first = self.cycles + offset + min(delays)
+        last = self.cycles + offset + max(delays)
+        self.items.append(('loose', first, last))
+        self.at(ops, offset, deadline=last)
+
     def finish(self, ops):
         self.sync(ops + [('end',)])
         line = self.items[-2][1]
@@ -259,6 +272,7 @@ class Result:
         self.records = []
         self.values = {}
         self.epoch = 0
+        self.loose = {}
 
 
 def expand(scenario, variant):
@@ -303,12 +317,13 @@ HISTOGRAM_OFFSETS = (MODES, BASE_COUNT, TOP_COUNT)
 class Runner:
     """The model over one expanded scenario, with the bookkeeping of resets."""
 
-    def __init__(self, variant):
+    def __init__(self, variant, spans=()):
         self.variant = variant
         self.chip = Chip(variant)
         self.result = Result()
         self.blind = False
         self.tainted = set()
+        self.spans = list(spans)
 
     def sample_reset(self, index, traffic, length_ps=None):
         """A sample reset before cycle index. With length_ps the reset is
@@ -334,7 +349,8 @@ class Runner:
 
     def check_taint(self, address):
         if address in self.tainted:
-            raise CaseError('read of %#x, unknown after a reset in traffic' % address)
+            raise CaseError('read of %#x, unknown after a reset or a loose write'
+                            % address)
         block = address >> 12
         if 1 <= block <= CHANNELS and ('histogram', block - 1) in self.tainted:
             offset = address & 0xFFF
@@ -375,10 +391,12 @@ class Runner:
                 raise CaseError('read of %#x gives %d, outside %d to %d'
                                 % (op[1], value, op[2], op[3]))
         elif kind == 'read_rec':
+            self.check_taint(REC_LO)
             low = self.chip.read(REC_LO)
             self.chip.read(REC_HI)
             values[id(op)] = low[1].number if isinstance(low, tuple) else NO_RECORD
         elif kind in ('read_rec_lo', 'read_rec_hi'):
+            self.check_taint(REC_LO)
             value = self.chip.read(REC_LO if kind == 'read_rec_lo' else REC_HI)
             values[id(op)] = value[1].number if isinstance(value, tuple) else NO_RECORD
         elif kind == 'read_stamp':
@@ -413,6 +431,11 @@ class Runner:
             raise CaseError('record made before reprogramming after a reset')
         if model_cycle is None:
             raise CaseError('record made from a stall cycle at %d' % index)
+        for span in self.spans:
+            if span[0] <= model_cycle <= span[1]:
+                self.result.loose.setdefault(span, []).append((model_cycle, record.fields()))
+                self.tainted.update((REC_COUNT, REC_LOST, TRG_COUNT, REC_LO))
+                return
         record.number = len(self.result.records)
         self.result.records.append({'cycle': model_cycle, 'fields': record.fields(),
                                     'epoch': self.result.epoch, 'optional': False,
@@ -433,7 +456,8 @@ def walking_slices(chip, op):
 
 def run(scenario, variant):
     cycles = expand(scenario, variant)
-    runner = Runner(variant)
+    spans = [(item[1], item[2]) for item in scenario.items if item[0] == 'loose']
+    runner = Runner(variant, spans)
     for op in scenario.start_ops:
         if op[0] != 'reset':
             runner.apply(op, 0, False)
@@ -481,6 +505,30 @@ def agree(scenario, results):
                 raise CaseError('%s: a read differs between variants 0 and %d: %r %r (%s)'
                                 % (scenario.name, number, value, other.values.get(key),
                                    describe(scenario, key)))
+
+
+def span_fields(scenario, results):
+    """The one field word of each loose span, found in every variant from
+    its first record in the span to the span's end."""
+    fields = {}
+    for item in scenario.items:
+        if item[0] != 'loose':
+            continue
+        span = (item[1], item[2])
+        words = set()
+        for number, result in enumerate(results):
+            found = result.loose.get(span, [])
+            cycles = [cycle for cycle, _ in found]
+            if not found or cycles != list(range(cycles[0], span[1] + 1)):
+                raise CaseError('%s: variant %d has no record in every cycle of span %d to %d '
+                                'from its first' % (scenario.name, number, span[0], span[1]))
+            words.update(word for _, word in found)
+        if len(words) != 1:
+            raise CaseError('%s: span %d to %d has records of fields %s'
+                            % (scenario.name, span[0], span[1],
+                               ', '.join('%04x' % word for word in sorted(words))))
+        fields[span] = words.pop()
+    return fields
 
 
 def describe(scenario, key):
@@ -557,7 +605,7 @@ def encode_ops(ops, values, model_cycles):
     return lines
 
 
-def emit(scenario, result):
+def emit(scenario, result, spans):
     patterns = {}
     stim = []
     for item in scenario.items:
@@ -588,6 +636,9 @@ def emit(scenario, result):
                 cmds += encode_ops([('end',)], result.values, scenario.cycles)
             else:
                 cmds.append(command(OP_RELEASE))
+        elif item[0] == 'loose':
+            cmds.append(command(OP_SPAN, a=item[1], b=item[2],
+                                c=spans[(item[1], item[2])]))
         elif item[0] == 'at':
             cmds.append(command(OP_WAIT_CYCLE, a=item[1]))
             cmds += encode_ops(item[2], result.values, scenario.cycles)
@@ -621,7 +672,7 @@ def emit(scenario, result):
 def build(scenario):
     results = [run(scenario, variant) for variant in VARIANTS]
     agree(scenario, results)
-    count = emit(scenario, results[0])
+    count = emit(scenario, results[0], span_fields(scenario, results))
     print('%-10s %6d cycles %5d records' % (scenario.name, scenario.cycles, count))
     return results[0]
 
@@ -872,6 +923,9 @@ def reset_xfer():
     ops = [('measure_xfer', TRG_AB_WIN, XFER_SWEEP)]
     cases = [(2, k) for k in range(XFER_SWEEP)] + [(3, k) for k in range(XFER_SWEEP)]
     cases += [(1, k) for k in range(-XFER_EARLY, XFER_SWEEP)]
+
+    # Reads under the sample reset alone
+    cases += [(1 | XFER_READ, k) for k in range(-XFER_EARLY, XFER_SWEEP)]
     for number, (which, offset) in enumerate(cases):
         address, reset = targets[number % len(targets)]
         old = rng.getrandbits(15) | 1
@@ -1574,6 +1628,27 @@ def trigger():
         part = {c: waves[c].samples[first * LANES:last * LANES] for c in range(CHANNELS)}
         sc.play(part, arm=arm, holdoff=hold)
     sc.flat(30, arm=1, holdoff=0)
+
+    # Boolean: TRG_ACTIVE shortened while channel 1's window runs. Channel 0
+    # fires inside that window, after a later channel 1 window has ended. The
+    # first window, of 250 cycles, outlasts the latest landing of the write.
+    sc.sync([('write', TRG_CTRL, 1), ('write', TRG_TABLE, 0x0008),
+             ('write', TRG_ACTIVE, 4000), ('write', TRG_HOLDOFF, 0)]
+            + [('write', reg(c, LEVELS), 0x8080) for c in range(CHANNELS)]
+            + all_windows(1, 0xFFFF))
+    p = Pulses()
+    p.rise(1, 2, 4)
+    p.fall(1, 4, 4)
+    sc.play(p.waves(16, [SHARP_LOW] * CHANNELS))
+    sc.at([('write', TRG_ACTIVE, 16)], deadline=sc.cycles + 150)
+    sc.flat(160)
+    p = Pulses()
+    p.rise(0, 2, 3)
+    p.rise(1, 2, 6)
+    p.fall(1, 3, 6)
+    p.fall(0, 5, 3)
+    sc.play(p.waves(8, sc.last))
+    sc.flat(20)
     sc.finish(counters() + top_counts())
     return sc
 
@@ -1582,8 +1657,13 @@ def trigger():
 # Test: record buffer
 # ----------------------------------------------------------------------------
 
+def pulse_pattern(rise, fall):
+    return [SHARP_HIGH if rise <= lane < fall else SHARP_LOW for lane in range(LANES)]
+
+
 def records():
-    sc = Scenario('records', 'record buffer: empty, two-word reads, full', watchdog_us=1500)
+    sc = Scenario('records', 'record buffer: empty, two-word reads, full, TRG_CTRL in traffic',
+                  watchdog_us=1500)
     start(sc, trigger_config(windows=(0, 0)) +
           [('read_rec_lo',), ('read_rec_hi',), ('read_rec_hi',), ('read', REC_COUNT)])
     primed(sc)
@@ -1609,7 +1689,24 @@ def records():
     ops += [('read_rec',) for _ in range(4)]
     ops += [('write', REC_LOST, 0), ('write', TRG_COUNT, 0), ('read', REC_LOST),
             ('read', TRG_COUNT), ('read', REC_COUNT), ('read_stamp',)]
-    sc.finish(ops)
+    sc.sync(ops)
+
+    # TRG_CTRL from 0 to 3 and from 2 to 1, every cycle firing
+    sc.sync([('write', TRG_TABLE, 0xFFFF), ('write', TRG_A_SEL, select(0, ALL_CLASSES)),
+             ('write', TRG_B_SEL, select(1, ALL_CLASSES)), ('write', TRG_AB_WIN, 0xFFFF),
+             ('write', TRG_HOLDOFF, 0), ('write', TRG_CTRL, 0)]
+            + [('write', reg(c, LEVELS), 0x8080) for c in range(CHANNELS)]
+            + all_windows(1, 0xFFFF))
+    pulses = [pulse_pattern(2, 4), pulse_pattern(10, 12), [SHARP_LOW] * LANES,
+              [SHARP_LOW] * LANES]
+    sc.cycles_of([pulses] * 20, valid=0xF, arm=1, holdoff=0)
+    sc.loose([('write', TRG_CTRL, 3)])
+    sc.cycles_of([pulses] * 180)
+    sc.sync([('write', TRG_CTRL, 2)])
+    sc.cycles_of([pulses] * 20)
+    sc.loose([('write', TRG_CTRL, 1)])
+    sc.cycles_of([pulses] * 180)
+    sc.finish([('read', TRG_CTRL)])
     return sc
 
 

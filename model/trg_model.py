@@ -448,7 +448,7 @@ class Chip:
         self.slices = [Slice(c, self.variant) for c in range(CHANNELS)]
         self.regs = {offset: reset for offset, (reset, _) in TOP_RW.items()}
         self.cycle_number = 0
-        self.last_time = [None] * CHANNELS
+        self.active_end = [None] * CHANNELS
         self.pending_a = None
         self.last_accept = None
         self.trg_count = 0
@@ -525,23 +525,29 @@ class Chip:
             return False
         return bool((fields >> (11 if slow else 10)) & 1)
 
+    def open_window(self, channel, time):
+        # A running window keeps its end under a shorter TRG_ACTIVE
+        end = time + 8 * max(16, self.field(TRG_ACTIVE, 0, 16))
+        running = self.active_end[channel]
+        if running is None or end > running:
+            self.active_end[channel] = end
+
     def trigger(self, cycle, violations, accept):
         ordered = sorted(violations, key=lambda v: (v[1], v[0]))
         fired = []
         if self.field(TRG_CTRL, 1, 1) == 0:
-            window = 8 * max(16, self.field(TRG_ACTIVE, 0, 16))
             table = self.field(TRG_TABLE, 0, 16)
             index = 0
             while index < len(ordered):
                 time = ordered[index][1]
                 group = [v for v in ordered[index:] if v[1] == time]
                 for violation in group:
-                    self.last_time[violation[0]] = time
+                    self.open_window(violation[0], time)
                 for violation in group:
                     active = 0
                     for channel in range(CHANNELS):
-                        last = self.last_time[channel]
-                        if last is not None and last <= time < last + window:
+                        end = self.active_end[channel]
+                        if end is not None and time < end:
                             active |= 1 << channel
                     if (table >> active) & 1:
                         fired.append(violation)
@@ -557,7 +563,7 @@ class Chip:
                 if self.matches(TRG_A_SEL, channel, klass, slow):
                     self.pending_a = time
             for violation in ordered:
-                self.last_time[violation[0]] = violation[1]
+                self.open_window(violation[0], violation[1])
         if not fired:
             return None
         holdoff = self.field(TRG_HOLDOFF, 0, 16)

@@ -35,6 +35,7 @@ module saltarello_trg_tb;
   localparam bit [7:0] OP_MEASURE_XFER = 8'h16;
   localparam bit [7:0] OP_WATCHDOG     = 8'h17;
   localparam bit [7:0] OP_HELD_RESET   = 8'h18;
+  localparam bit [7:0] OP_SPAN         = 8'h19;
 
   localparam bit [7:0] FLAG_SYNC = 8'h01;
   localparam bit [7:0] FLAG_END  = 8'h04;
@@ -374,13 +375,73 @@ module saltarello_trg_tb;
     rec_next++;
   endtask
 
+  // A write in traffic lands in a cycle that the model does not know. Over
+  // the model cycles of its span every record must carry the one field word
+  // of the new settings, and from the first record on there is one in every
+  // cycle to the span's end.
+  bit          span_open = 1'b0;
+  int unsigned span_first;
+  int unsigned span_last;
+  bit [15:0]   span_fields;
+  int          span_records;
+  int unsigned span_start;
+
+  function automatic bit in_span(input int unsigned decision);
+    if (!span_open || driven <= span_first || decision < bus_of[span_first]) begin
+      return 1'b0;
+    end
+    return driven <= span_last || decision <= bus_of[span_last];
+  endfunction
+
+  task automatic check_span_record(input bit [63:0] data, input int unsigned decision);
+    if (data[63:48] != span_fields) begin
+      fail($sformatf("record %h in span %0d to %0d: fields %h, expected %h", data,
+                     span_first, span_last, data[63:48], span_fields));
+    end else if (!base_known[epoch]) begin
+      fail($sformatf("record %h in span %0d to %0d before STAMP 0 is known", data,
+                     span_first, span_last));
+    end else if (data[47:0] != 48'(decision - stamp_base[epoch])) begin
+      fail($sformatf("record %h in span %0d to %0d: STAMP %0d, expected %0d", data,
+                     span_first, span_last, data[47:0], decision - stamp_base[epoch]));
+    end
+    if (span_records == 0) begin
+      span_start = decision;
+    end
+    span_records++;
+    records_seen++;
+  endtask
+
+  task automatic close_span();
+    int expected;
+    span_open = 1'b0;
+    if (span_records == 0) begin
+      fail($sformatf("no record in span %0d to %0d", span_first, span_last));
+      return;
+    end
+    expected = int'(bus_of[span_last]) - int'(span_start) + 1;
+    $display("span %0d to %0d: records from model cycle %0d on", span_first, span_last,
+             span_last + 1 - expected);
+    if (span_records != expected) begin
+      fail($sformatf("%0d records in span %0d to %0d, expected %0d from the first",
+                     span_records, span_first, span_last, expected));
+    end
+  endtask
+
+  // Record port check
   always @(posedge clk_smp) begin
+    int unsigned decision;
+    decision = cycle_count - LATENCY;
+    if (span_open && driven > span_last && decision > bus_of[span_last]) begin
+      close_span();
+    end
     if (smp_ever_released && rst_smp_n && $realtime - smp_rise_time > 4 * smp_period) begin
       if ($isunknown(trg_rec_valid)) begin
         fail("trg_rec_valid unknown");
       end else if (trg_rec_valid) begin
         if ($isunknown(trg_rec_data)) begin
           fail("trg_rec_data unknown with trg_rec_valid");
+        end else if (in_span(decision)) begin
+          check_span_record(trg_rec_data, decision);
         end else begin
           check_record(trg_rec_data);
         end
@@ -401,36 +462,102 @@ module saltarello_trg_tb;
   // Register port protocol monitor
   // ==========================================================================
 
-  bit      ack_last = 1'b0;
-  realtime reg_fall_time = 0.0;
-  realtime reg_rise_time = -1.0;
-  realtime any_reset_time = 0.0;
+  bit          ack_last = 1'b0;
+  realtime     reg_fall_time = 0.0;
+  realtime     reg_rise_time = -1.0;
+  realtime     any_reset_time = 0.0;
+
+  // Register edges and the request on the port
+  int unsigned reg_edges = 0;
+  int unsigned smp_fall_edge = 0;
+  bit          smp_low_last = 1'b0;
+  bit          req_last = 1'b0;
+  int unsigned req_edge = 0;
+  realtime     req_time = 0.0;
+  bit          req_quiet = 1'b0;
+  bit          trip_known = 1'b0;
+  int unsigned trip_least = 0;
+  int          smp_reset_acks = 0;
+
+  always @(negedge rst_smp_n) begin
+    smp_fall_edge = reg_edges;
+  end
+
+  // The monitor sees at each edge what the edge before launched. A rise
+  // launched in a sample reset must come from the first or second edge after
+  // assertion and finish an access that the sample side had acknowledged
+  // before it. At the port that access was raised before the reset fell and
+  // has been held for no less than the quickest undisturbed access takes.
+  function automatic string smp_reset_rise_fault(input int unsigned launch);
+    int unsigned after;
+    int unsigned held;
+    after = launch - smp_fall_edge;
+    held = launch - req_edge;
+    if (after > 2) begin
+      return $sformatf("launched at register edge %0d after assertion", after);
+    end else if (reg_req !== 1'b1) begin
+      return "with reg_req low";
+    end else if (req_edge > smp_fall_edge) begin
+      return $sformatf("for a request raised after assertion, at register edge %0d",
+                       req_edge - smp_fall_edge);
+    end else if (!trip_known) begin
+      return "before any undisturbed access was timed";
+    end else if (held < trip_least) begin
+      return $sformatf("for a request held %0d register edges, under the quickest %0d",
+                       held, trip_least);
+    end
+    return "";
+  endfunction
 
   // Checked once both resets have acted, as the design starts in any state.
-  // An acknowledge sampled one register cycle after a reset fell was launched
-  // in that reset, as both resets are asserted asynchronously in this domain.
+  // An acknowledge sampled one register cycle after a register reset fell was
+  // launched in that reset, as the reset is asserted asynchronously.
   always @(posedge clk_reg) begin
-    bit recent_reset;
+    bit          recent_reset;
+    int unsigned launch;
+    string       fault;
+    reg_edges++;
+    launch = reg_edges - 1;
     recent_reset = !rst_reg_n || !rst_smp_n || ($realtime - any_reset_time < 4 * reg_period);
     if (reg_ever_released && smp_ever_released) begin
       if (rst_reg_n && $realtime - reg_rise_time > 2 * reg_period && $isunknown(reg_ack)) begin
         fail("reg_ack unknown");
       end
       if (reg_ack === 1'b1 && !ack_last) begin
+        fault = smp_low_last ? smp_reset_rise_fault(launch) : "";
         if (!rst_reg_n && $realtime - reg_fall_time > reg_period) begin
           fail("reg_ack rose in register reset");
-        end else if (!rst_smp_n && $realtime - smp_fall_time > reg_period) begin
-          fail("reg_ack rose in sample reset");
+        end else if (fault != "") begin
+          fail({"reg_ack rose in sample reset ", fault});
         end else if (reg_req !== 1'b1) begin
           fail("reg_ack rose with reg_req low");
         end else if ($isunknown(reg_rdata)) begin
           fail("reg_rdata unknown with reg_ack");
+        end else if (smp_low_last) begin
+          smp_reset_acks++;
+        end
+
+        // Shortest round trip of an access that no reset came near. It is
+        // taken only while the run is clean, so that a faulty acknowledge
+        // cannot shorten it.
+        if (errors == 0 && req_quiet && !recent_reset && !smp_low_last &&
+            reg_req === 1'b1 && any_reset_time < req_time &&
+            (!trip_known || launch - req_edge < trip_least)) begin
+          trip_least = launch - req_edge;
+          trip_known = 1'b1;
         end
       end
       if (reg_ack === 1'b0 && ack_last && reg_req === 1'b1 && !recent_reset) begin
         fail("reg_ack fell with reg_req high");
       end
     end
+    if (reg_req === 1'b1 && !req_last) begin
+      req_edge = reg_edges;
+      req_time = $realtime;
+      req_quiet = !recent_reset;
+    end
+    req_last = reg_req === 1'b1;
+    smp_low_last = !rst_smp_n;
     ack_last = reg_ack === 1'b1;
   end
 
@@ -558,25 +685,48 @@ module saltarello_trg_tb;
     join
   endtask
 
-  // A write to address, with one or both resets asserted offset sample cycles
-  // after the request rises (before it, for a negative offset), and a read of
-  // the address in the first register cycle after the reset ends.
-  task automatic xfer_reset(input int which, input int offset, input bit [15:0] address,
-                            input bit [31:0] data, input bit [31:0] old,
-                            input bit [31:0] reset_value);
+  // A read acknowledged by the time the sample reset ends was executed before
+  // it and returns the value written before the sweep case. One acknowledged
+  // later is executed after the reset and returns the reset value.
+  task automatic check_reset_read(input int offset, input bit [15:0] address,
+                                  input bit [31:0] ack_data, input bit [31:0] expected,
+                                  input bit [31:0] value, input bit [31:0] reset_value);
+    if (ack_data != expected) begin
+      fail($sformatf("sample reset at %0d: read of %h returned %h, expected %h", offset,
+                     address, ack_data, expected));
+    end else if (value != reset_value) begin
+      fail($sformatf("sample reset at %0d: %h is %h after a read, expected reset value %h",
+                     offset, address, value, reset_value));
+    end
+  endtask
+
+  // A write to address, or a read of it, with one or both resets asserted
+  // offset sample cycles after the request rises (before it, for a negative
+  // offset), and a read of the address in the first register cycle after the
+  // reset ends.
+  task automatic xfer_reset(input int which, input bit read_access, input int offset,
+                            input bit [15:0] address, input bit [31:0] data,
+                            input bit [31:0] old, input bit [31:0] reset_value);
     bit        acked;
     bit        ack_before;
     bit        ack_during;
     realtime   ack_time;
+    bit [31:0] ack_data;
+    string     kind;
     realtime   assert_time;
     realtime   release_time;
     bit [31:0] value;
     int        waited;
     acked = 1'b0;
     ack_time = 0.0;
+    ack_data = '0;
     assert_time = $realtime;
     release_time = 0.0;
-    activity = $sformatf(", reset %0d at %0d of a write to %h", which, offset, address);
+    kind = "write to";
+    if (read_access) begin
+      kind = "read of";
+    end
+    activity = $sformatf(", reset %0d at %0d of a %s %h", which, offset, kind, address);
 
     // Request and resets
     fork
@@ -600,9 +750,9 @@ module saltarello_trg_tb;
         @(posedge clk_reg);
         #(REG_DRIVE);
         reg_req = 1'b1;
-        reg_we = 1'b1;
+        reg_we = !read_access;
         reg_addr = address;
-        reg_wdata = data;
+        reg_wdata = read_access ? '0 : data;
         waited = 0;
         while (!acked) begin
           @(posedge clk_reg);
@@ -612,6 +762,7 @@ module saltarello_trg_tb;
           if (reg_ack === 1'b1 && reg_req === 1'b1) begin
             acked = 1'b1;
             ack_time = $realtime;
+            ack_data = reg_rdata;
             #(REG_DRIVE);
             reg_req = 1'b0;
           end
@@ -639,7 +790,10 @@ module saltarello_trg_tb;
     ack_during = acked && !ack_before && ack_time <= release_time + 2 * reg_period;
     case (which)
       1: begin
-        if (!ack_before && !ack_during) begin
+        if (read_access) begin
+          check_reset_read(offset, address, ack_data,
+                           ack_time <= release_time ? old : reset_value, value, reset_value);
+        end else if (!ack_before && !ack_during) begin
           if (value != data) begin
             fail($sformatf("sample reset at %0d: pending write to %h lost (%h, expected %h)",
                            offset, address, value, data));
@@ -921,14 +1075,27 @@ module saltarello_trg_tb;
           end
         end
         OP_HELD_RESET: held_read_reset(int'(a));
+        OP_SPAN: begin
+          if (span_open) begin
+            fail($sformatf("span %0d to %0d opened before span %0d to %0d closed", a, b,
+                           span_first, span_last));
+          end
+          span_first = a;
+          span_last = b;
+          span_fields = c[15:0];
+          span_records = 0;
+          span_open = 1'b1;
+        end
         OP_XFER_RESET: begin
-          xfer_reset(int'(aux[1:0]), int'($signed(aux[23:8])), a[15:0], b, c, d);
+          xfer_reset(int'(aux[1:0]), aux[2], int'($signed(aux[23:8])), a[15:0], b, c, d);
         end
         OP_END: begin
           repeat (3 * LATENCY) @(posedge clk_smp);
           check_all_records();
           if (errors == 0) begin
             $display("records checked: %0d, largest latency %0d", records_seen, max_latency);
+            $display("reg_ack rose in a sample reset %0d times, quickest access %0d edges",
+                     smp_reset_acks, trip_least);
             $display("BENCH PASS");
           end else begin
             $display("BENCH FAIL %0d errors", errors);
@@ -944,6 +1111,9 @@ module saltarello_trg_tb;
   endtask
 
   task automatic check_all_records();
+    if (span_open) begin
+      fail($sformatf("span %0d to %0d still open at the end", span_first, span_last));
+    end
     while (rec_next < rec_total && rec_mem[rec_next][0]) begin
       rec_next++;
     end
