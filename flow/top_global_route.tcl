@@ -48,15 +48,12 @@ proc top_grt_reports {tag} {
 # First route
 # ----------------------------------------------------------------------------
 
-# This route only gives the estimates that repair and balance work on, and
-# the edited placement is routed again from the start by the next stage,
-# which must end without overflow. Overflow is allowed here, since a few
-# gcells at the slices' north pin row can stay one track over (6 in run
-# C14, all inside the pin row, where the slices' obstructions leave no
-# horizontal track).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -allow_congestion -congestion_report_file $report_dir/$stage.first.congestion.rpt -verbose
+foreach {layer adjustment} $vertical_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/$stage.first.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 top_grt_reports .first
