@@ -96,13 +96,6 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set route_adjustment  0.30
 
-# The slices' north edge holds a pin every 0.34 um on M5, and with the 30%
-# derate its gcells keep fewer vertical tracks than nets leaving them (run
-# C14 at 399bf10: 6 gcells one track over, all in that pin row). The
-# vertical layers M3 and M5, at 28% and 15% of their capacity, are derated
-# less.
-set vertical_adjustments {M3 0.20 M5 0.20}
-
 set fill_cells {
     DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

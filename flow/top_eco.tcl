@@ -59,9 +59,6 @@ set start_blocks [block_places]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-foreach {layer adjustment} $vertical_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 if {![grt::have_routes]} {
     error "the database holds no global routes"
 }

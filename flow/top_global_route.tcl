@@ -50,9 +50,6 @@ proc top_grt_reports {tag} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-foreach {layer adjustment} $vertical_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -congestion_report_file $report_dir/$stage.first.congestion.rpt -verbose
 
 estimate_parasitics -global_routing

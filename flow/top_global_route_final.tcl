@@ -55,9 +55,6 @@ mirror_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-foreach {layer adjustment} $vertical_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
 
 global_connect
