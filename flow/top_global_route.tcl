@@ -50,7 +50,11 @@ proc top_grt_reports {tag} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $report_dir/$stage.first.congestion.rpt -verbose
+route_with_pin_row_overflow $report_dir/$stage.first.congestion.rpt -verbose
+
+# The repair's reroutes would repeat the congestion iterations over the whole
+# die after every repeater while the pin rows stay over
+grt::set_congestion_iterations 0
 
 estimate_parasitics -global_routing
 top_grt_reports .first
