@@ -5,8 +5,7 @@
 TOP         := build/saltarello_trg
 TOP_RTL     ?= $(shell jq -r '.files[]' designs/saltarello_trg.json)
 TOP_SDC     := constraints/saltarello_trg_flow.sdc
-TOP_OPEN    := flow/top_open.tcl flow/top_config.tcl flow/kit.tcl flow/mirror.tcl flow/checks.tcl flow/top_overflow.tcl \
-               flow/stamp.sh
+TOP_OPEN    := flow/top_open.tcl flow/top_config.tcl flow/kit.tcl flow/mirror.tcl flow/checks.tcl flow/stamp.sh
 
 # Slice views for the top: the routed slice's by default, or the estimate
 # (make ... TOP_VIEWS=build/views/provisional) before the slice is placed

@@ -303,7 +303,7 @@ foreach net $rerouted {
 }
 destroy_wires $changed_nets
 keep_clock_network 1
-route_with_pin_row_overflow $report_dir/$stage.congestion.rpt -end_incremental
+global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion.rpt
 
 write_db ${base}_groute.odb
 set ::env(ROUTE_INPUT) ${base}_groute.odb

@@ -200,7 +200,7 @@ proc route_incremental {names congestion_report} {
         odb::dbNet_destroy $net
     }
     keep_clock_network 1
-    route_with_pin_row_overflow $congestion_report -end_incremental
+    global_route -end_incremental -congestion_report_file $congestion_report
 }
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # clock tree's balance on it
 # ============================================================================
 #
-# The first route gives the parasitics that the tree is balanced again on
+# The first route gives the parasitics that slew and capacitance are
+# repaired on and that the tree is balanced again on
 # (flow/top_clock_balance.tcl). The edited placement is routed again from
 # the start by the next stage, in a session of its own
 # (flow/top_global_route_final.tcl): a second global_route in the same
@@ -49,8 +50,7 @@ proc top_grt_reports {tag} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-route_with_pin_row_overflow $report_dir/$stage.first.congestion.rpt -verbose
-
+global_route -congestion_report_file $report_dir/$stage.first.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 top_grt_reports .first
@@ -63,12 +63,6 @@ top_grt_reports .first
 # every arrival before slew repair and makes its edits after it, since the
 # estimate is not rebuilt after an edit in this state (EST-0104).
 source flow/top_clock_balance.tcl
-
-# While the pin rows stay over, every reroute inside the repair runs the
-# router's rounds over the whole die (run C14: no first pass in 25
-# minutes), so slew and capacitance are repaired on the placement
-# estimate. The route repair rounds repair slew again on extracted wires.
-estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 balance_apply
 detailed_placement

@@ -55,7 +55,7 @@ mirror_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-route_with_pin_row_overflow $report_dir/$stage.congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
 
 global_connect
 check_supply_pins

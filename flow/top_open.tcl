@@ -6,7 +6,6 @@ source flow/kit.tcl
 source flow/mirror.tcl
 source $::env(CONFIG)
 source flow/checks.tcl
-source flow/top_overflow.tcl
 set_thread_count $::env(NUM_THREADS)
 
 # The kit's SIMPLE libraries put timing groups on output pins, which the

@@ -1019,7 +1019,7 @@ foreach net $rerouted {
 }
 destroy_wires $changed_nets
 keep_clock_network 1
-route_with_pin_row_overflow $report_dir/$stage.congestion.rpt -end_incremental
+global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion.rpt
 
 # The detailed route, antenna repair and fill run in a session of their
 # own, from the database as it stands here. In run C3's second round the
