@@ -90,24 +90,15 @@ module trg_boolean
   logic [CHANNELS-1:0]   reach_full;
 
   // A new violation's window replaces the carried one only where it ends
-  // later, since a shorter TRG_ACTIVE must not cut a running window. The
-  // compare is made against the carried end less the span, which comes from
-  // flip-flops alone, so that it waits on no adder behind last_position.
+  // later, since a shorter TRG_ACTIVE must not cut a running window
   logic [REACH_BITS-1:0] carried [CHANNELS];
   logic [REACH_BITS-1:0] opened  [CHANNELS];
-  logic [REACH_BITS:0]   lead    [CHANNELS];
-  logic [CHANNELS-1:0]   take_opened;
 
   always_comb begin
     for (int d = 0; d < CHANNELS; d++) begin
-      carried[d]     = reach_full[d] ? reach[d] - REACH_BITS'(CYCLE_EIGHTHS) : '0;
-      opened[d]      = REACH_BITS'(last_position[d]) + window_span;
-      lead[d]        = {1'b0, carried[d]} - {1'b0, window_span};
-      take_opened[d] = channel_any[d]
-                    && (lead[d][REACH_BITS]
-                        || (lead[d][REACH_BITS-1:POS_BITS] == '0
-                            && last_position[d] >= lead[d][POS_BITS-1:0]));
-      reach_next[d]  = take_opened[d] ? opened[d] : carried[d];
+      carried[d]    = reach_full[d] ? reach[d] - REACH_BITS'(CYCLE_EIGHTHS) : '0;
+      opened[d]     = REACH_BITS'(last_position[d]) + window_span;
+      reach_next[d] = channel_any[d] && opened[d] > carried[d] ? opened[d] : carried[d];
     end
   end
 
