@@ -93,16 +93,17 @@ derived in the Saltarello-TRG Specification, section 3.
                              crossing
    ============= =========== ==================================================
 
-While either domain is in reset, no register access is started. ``reg_ack``
-is low throughout a register domain reset. During a sample domain reset it
-rises only at the first or second ``clk_reg`` edge after assertion, for an
-access that the sample side had completed before the reset, and then returns
-that access's read data. A ``reg_ack`` that is already high when the sample domain alone is reset stays
-high until ``reg_req`` falls. A request that the sample side has already started
-when the register domain is reset is completed, and its acknowledge is
-discarded. A request pending when the sample domain alone is reset is executed
-after the sample reset ends. The ingress row accepts no samples while any part
-of the sample domain is in reset, and the record output stays low.
+While either domain is in reset, no register access is started. ``reg_ack`` is
+low throughout a register domain reset. During a sample domain reset it rises
+only at the first or second ``clk_reg`` edge after assertion, for an access
+that the sample side had completed before the reset, and then returns that
+access's read data. A ``reg_ack`` that is already high when the sample domain
+alone is reset stays high until ``reg_req`` falls. A request that the sample
+side has already started when the register domain is reset is completed, and
+its acknowledge is discarded. A request pending when the sample domain alone
+is reset is executed after the sample reset ends. The ingress row accepts no
+samples while any part of the sample domain is in reset, and the record output
+stays low.
 
 2.3 Scan enable
 ---------------

@@ -85,6 +85,8 @@ area without fill and taps.
    T18e  top ECO of T18               sign-off, record miss     +10.3     0         +5.0     n/a      0     2,753
    C13   make signoff, bdd6e60        sign-off, all levels PASS +11.6     0         +3.8     0        0     2,701
    C13e  top ECO of C13               sign-off, PASS            +10.3     0         +5.0     n/a      0     2,753
+   C14   mended RTL, attempts a to f  top final global route    -1,119.5  -164,882  -420.8   3        n/a   n/a
+   C14C  top of 8a13bf7, trial C      top detailed route        -15.1     -194      -51.9    0        n/a   n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -149,6 +151,9 @@ failed only the ``record`` figure of changed cells (2.78% against C10e's
 its top's ECO revision (hold at FF with 10 ps), both inside its ``make
 signoff``, in which every level of both revisions passed every
 applicable check, ``record`` included; its slices gave C11's figures.
+C14's figures are those of its attempt f's final global route on the
+first form of the Boolean mend, and C14C's those of trial C's final global
+route on the plain compare of commit 8a13bf7; neither reached sign-off.
 
 2 Records
 =========
@@ -183,6 +188,7 @@ applicable check, ``record`` included; its slices gave C11's figures.
 * C11, C11e and C11b: c11_clean_signoff.rst
 * C12, T18 and T18e: t18_top_port_reference.rst
 * C13 and C13e: c13_clean_signoff.rst
+* C14 and its trials: c14_rtl_mends.rst
 * F1: f1_bench_mutants.rst
 
 The sign-off figures of the recorded runs are in signoff.csv, written by

@@ -23,8 +23,13 @@ level of both revisions, the `record` check included, and every own check
 of both revisions passed. `signoff run --release` passed at every level of
 both revisions in C13's folder at that commit, and `make handoff` built
 the hand-off views of both revisions there, which `make handoff-check`
-passes (`runs/c13_clean_signoff.rst`). The commits after bdd6e60 change
-documents only. `signoff/pending` is empty.
+passes (`runs/c13_clean_signoff.rst`). `signoff/pending` is empty.
+
+The RTL after the release differs from it: commits 25fef0b and 8a13bf7
+mend three defects of the top level (section Status), and the layout of
+the mended RTL, run C14, is not complete (`runs/c14_rtl_mends.rst`). The targets
+table therefore gives release 1.2's layouts, and its RTL figures (bench,
+coverage, mutants) hold for both.
 
 C13 gave `SIGNOFF PASS` for `trg_slice` (28 passed; setup +31.5 ps at SS,
 hold +11.9 ps at FF with 5 ps), `trg_slice_eco` (29; hold +5.8 ps with
@@ -75,7 +80,7 @@ measured it. The runs are described in `runs/runs.rst`.
 | Slice cells | 28,064 planned (first plan 24,000) | 28,064 synthesized, 31,968 routed | C13 at bdd6e60 |
 | Top cells of its own | 15,952 planned (first plan 13,000) | 15,952 synthesized, 20,633 routed without fill and taps | C13 at bdd6e60 |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.2% (F1), slice 99.1% and 99.0% (C3) | F1, C3 |
-| Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 (C5; the two survivors change no port, `runs/f1_bench_mutants.rst`), slice 30/30 and 20/20 | C5, F1 |
+| Mutants caught, all and control | 85% and 70% | top 28/30 and 20/20 on the mended RTL (survivors: a stuck-at in `trg_sequence.sv` line 146, and an inverted scan enable on a slice clock gate, which the functional bench holds at 0; no test was added for either), 28/30 and 20/20 in C5 (`runs/f1_bench_mutants.rst`); slice 30/30 and 20/20 | `make ci` at 8a13bf7, C5, F1 |
 | Slice ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, at most 3% of cells changed | `SIGNOFF PASS trg_slice_eco` (29 passed): hold +5.8 ps at FF, no data net over 120 ps (worst 112.5 ps; 7 over before), 614 cells changed (1.92% in the stage's count; sign-off's frozen check counts 1.94%), setup +31.3 ps at SS (+31.5 ps before) | C13 at bdd6e60 (also E3, C9 to C11) |
 | Hold buffers | base top at most 6%, or under 8% with the ECO's; under 8% after the ECO | slice 3.19% (3.91% after its ECO); top 7.37% (7.24% after its ECO) (C10 7.59% and 7.45%, C9 7.21% and 7.09%, C5 16.4%) | C13 at bdd6e60, own check |
 | Top ECO, production stepping | hold >= 0 with 10 ps, data slew <= 120 ps, setup >= 0 at SS, at most 3% of cells changed | `SIGNOFF PASS saltarello_trg_eco` (30 passed): hold +5.0 ps at FF, setup +10.3 ps at SS (+11.6 ps before), worst data slew 119.6 ps in the stage's routed reading (83 nets over 120 ps before), 545 cells changed (2.64% of 20,633 in the stage's count; sign-off's frozen check counts 2.78%); C10e +9.0 ps and 2.34%, failing `record` only; E5 -21.2 ps | C13 at bdd6e60 (C10e, C9e, E12, E5 before) |
@@ -150,6 +155,22 @@ used, with coverage met at both levels (lines and branches above 99%).
 Coverage has been part of `make ci` since then. After freeze an RTL change
 needs a reason from a report, a review or a failing test.
 
+Commit 25fef0b mends three defects of the top level, each with a test that
+fails on the RTL before it and passes after it: a Boolean activity window
+cut short by a later violation under a shorter TRG_ACTIVE (bench run
+`trigger`), one trigger decision taking ENABLE and MODE from two values of
+TRG_CTRL (bench run `records`), and the register front end deciding from
+the asynchronously asserted resets without a register (`make
+own-reset-split`, with the front end before the mend in
+`tests/cases/reset_split`). The mended RTL is not laid out yet. In run C14
+the first form of the Boolean mend left the top's first global route with
+overflow in the strip above slices 1 and 2, where the trigger unit meets
+the slice ports, and no change of the flow routed it without long
+detours. Commit 8a13bf7 writes the same mend as a plain compare of the two
+window ends, and release 1.2's flow then routes the top's global routes
+without overflow (`runs/c14_rtl_mends.rst`); the top's detailed route,
+repair rounds, ECO and sign-off of that RTL have not been run to the end.
+
 The top is routed with no router violation, streamed to GDS, and passes
 DRC, LVS (metal traced to pins), static drop, power, equivalence,
 gate-level simulation, coverage, mutants, setup and hold in run C8; its own
@@ -215,7 +236,7 @@ Make `build/` a link to a cache folder before a long run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, the four-state reset simulation, the netlist-ordering script on its planted faults, the comparison of the production limits with the base limits, on a planted fault too, and the build comparison on its planted cases |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks and early sign-off, the top's synthesis with early sign-off, the four-state reset simulation, the reset split check of the register crossing on the RTL and on the front end before its mend, the netlist-ordering script on its planted faults, the comparison of the production limits with the base limits, on a planted fault too, and the build comparison on its planted cases |
 | `make slice-final` | the slice to GDS (`build/trg_slice/6_final.*`) |
 | `make slice-views` | the slice's LEF, Liberty per corner, netlist and SPEF for the top |
 | `make top-place` | the top through placement with the slice's views |
@@ -241,7 +262,10 @@ TOP_ROUTE_THREADS. Each level's verdict goes to `build/signoff.status`, and a
 level that no step reached is marked FAIL there.
 
 The project's own checks cover what `signoff` does not measure: a four-state
-reset simulation, a scan shift, capture and second shift through every chain
+reset simulation, a reset split check of the register crossing (every
+register that decides from an asynchronously asserted reset sees the
+assertion at its own edge, in every combination, and the accesses and
+decisions are judged), a scan shift, capture and second shift through every chain
 with `scan_en` changed 9.41 ns before the next clock edge, clock slew at every
 clock pin, flat timing across the hierarchy, and the floorplan, channel, SLVT,
 latency and hold-buffer targets. On the ECO revision they also compare every
