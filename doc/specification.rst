@@ -85,18 +85,18 @@ gives the depth of each reset in register stages after its synchronizer.
 
 ``smp_rst_late`` is asserted with ``smp_rst`` and released three cycles after
 it. The register reset enters the sample domain through its own synchronizer
-and a chain of the same four stages. Both resets of the register domain
-pass one register stage behind their synchronizers, so every register of the
-crossing takes a reset at the same ``clk_reg`` edge, although the reset is
-asserted at any moment of a cycle. That edge is the first or second after
-assertion, and each reset is held for one more register clock after its
-synchronizer releases. Until that edge the register side can still complete
-an access whose acknowledge it has seen, with that access's read data, and
-take a request. Such a request is executed after a sample reset, and at a
-register reset it is cleared before the sample side can start it.
-``reg_ack`` is the acknowledge register ANDed with the register reset taken
-straight from its synchronizer, so it falls as soon as ``rst_reg_n`` is
-asserted.
+and a chain of the same four stages. Both resets of the register domain pass
+one register stage behind their synchronizers, because a reset is asserted at
+any moment of a cycle. That stage takes the reset at the first or second
+``clk_reg`` edge after assertion, and from the next edge on every register of
+the crossing decides with it. Up to and including the edge at which the stage
+takes it, the register side can still complete an access whose acknowledge it
+has seen, with that access's read data, and take a request. Such a request is
+executed after a sample reset, and at a register reset it is cleared before
+the sample side can start it. Each reset is held for one more register clock
+after its synchronizer releases. ``reg_ack`` is the acknowledge register ANDed
+with the register reset taken straight from its synchronizer, so it falls as
+soon as ``rst_reg_n`` is asserted.
 
 3.2 Release sequence
 --------------------
@@ -182,12 +182,14 @@ any time.
    ``rst_smp_n`` The sample domain restarts as in section 3.2, and each slice
                  runs its zeroing walk (section 4.5.4). No access is
                  executed while the reset lasts, and the register side
-                 completes none after its reset edge (section 3.1). A
+                 completes none after the edge at which its register stage
+                 takes the reset (section 3.1). A
                  request pending on the register side is executed after the
                  bus master leaves reset, and ``reg_ack`` keeps its level
                  (section 5.3).
    ``rst_reg_n`` ``reg_ack`` falls at once, and ``req_level`` is cleared
-                 at the register side's reset edge or one cycle after. The
+                 one register cycle after the register stage takes the
+                 reset (section 3.1). The
                  sample domain runs on, and the slices, trigger, timestamp and
                  record buffer keep their state. An access that the sample side
                  has started is completed without an acknowledge (section 5.3).
