@@ -164,4 +164,47 @@ whose overflow lay in the slices' pin rows alone and failed the report of
 4 Progress and what is left
 ===========================
 
-Trial C is the top of commit 8a13bf7 taken on by ``make build/saltarello_trg/6_final.odb NUM_THREADS=8`` in its folder from the final global route; its state at the close of this record is given below.
+Trial C, the top of commit 8a13bf7, was taken on from its final global
+route by ``make build/saltarello_trg/6_final.odb NUM_THREADS=8`` in its
+folder. Its detailed route ended with 0 violations in 1,260.6 s. The first
+repair round's input report, on the extracted wires, gives the figures
+below, which the four repair rounds work on; the round was still running
+when this record was written, and the run ends with the session.
+
+.. table:: Trial C after its detailed route (report ``5_4_route_repair.input.summary``)
+
+   ========================================== =========== ==============================================================
+   Figure                                     Value       Path
+   ========================================== =========== ==============================================================
+   Setup WNS at SS, ``clk_smp``               -49.5 ps    ``u_cross.event_valid[29]`` to ``u_cross.u_boolean.fire[15]``
+   Hold WNS at FF, ``clk_smp``                -17.6 ps    into ``u_cross.position[3][42]`` (scan input)
+   Setup WNS at SS, final global route        -15.1 ps    ``u_cross.u_boolean.window_span[5]`` to ``reach[2][6]``
+   ========================================== =========== ==============================================================
+
+On the final global route the worst setup path is the reach that the
+Boolean mend compares, from ``window_span`` through the adder and the
+compare. Whether the repair rounds, the ECO and sign-off bring both
+revisions to zero or better is not known. Not run for the mended RTL: the
+top's repair rounds to the end, its final stage, sign-off, the top's ECO
+and its sign-off, the own checks of both revisions, the hand-off views and
+a ``make signoff`` from a clean clone. The slice's ECO and its sign-off
+were started again at commit 93fb82c beside trial C and end with the
+session too.
+
+Weaknesses found while the tests were written:
+
+- The register port monitor takes an access as completed before a sample
+  reset when its request was raised before the fall and held at least the
+  quickest undisturbed access of the run. A false acknowledge of a write
+  held that long passes it, and only the read cases catch such a fault.
+  The second-edge case of the rule never occurs at zero delay.
+- The reset split check gives the 32 read data bits one view, tries one
+  clock phase and assertion alone, runs on generic gates with a latch
+  model of its own for the clock gate, and ties ``cfg_ack`` low, so slice
+  accesses are not exercised.
+- The reference model never clears the pending A condition while MODE is
+  0 (Specification, section 5.1), and it applies the present TRG_HOLDOFF
+  where the block takes the value at acceptance. No case exercises either.
+- The bench holds at most twelve runs, so the two new cases are sections
+  of ``trigger`` and ``records``.
+

@@ -86,7 +86,7 @@ area without fill and taps.
    C13   make signoff, bdd6e60        sign-off, all levels PASS +11.6     0         +3.8     0        0     2,701
    C13e  top ECO of C13               sign-off, PASS            +10.3     0         +5.0     n/a      0     2,753
    C14   mended RTL, attempts a to f  top final global route    -1,119.5  -164,882  -420.8   3        n/a   n/a
-   C14C  top of 8a13bf7, trial C      top detailed route        -15.1     -194      -51.9    0        n/a   n/a
+   C14C  top of 8a13bf7, trial C      top detailed route        -49.5     -235      -17.6    0        0     n/a
    F1    bench, coverage and mutants  RTL sign-off              n/a       n/a       n/a      n/a      n/a   n/a
    ===== ============================ ========================= ========= ========= ======== ======== ===== ============
 
@@ -152,8 +152,9 @@ its top's ECO revision (hold at FF with 10 ps), both inside its ``make
 signoff``, in which every level of both revisions passed every
 applicable check, ``record`` included; its slices gave C11's figures.
 C14's figures are those of its attempt f's final global route on the
-first form of the Boolean mend, and C14C's those of trial C's final global
-route on the plain compare of commit 8a13bf7; neither reached sign-off.
+first form of the Boolean mend, and C14C's those of trial C's detailed
+route on the plain compare of commit 8a13bf7, on its extracted wires before
+the repair rounds; neither reached sign-off.
 
 2 Records
 =========

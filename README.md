@@ -167,9 +167,11 @@ the first form of the Boolean mend left the top's first global route with
 overflow in the strip above slices 1 and 2, where the trigger unit meets
 the slice ports, and no change of the flow routed it without long
 detours. Commit 8a13bf7 writes the same mend as a plain compare of the two
-window ends, and release 1.2's flow then routes the top's global routes
-without overflow (`runs/c14_rtl_mends.rst`); the top's detailed route,
-repair rounds, ECO and sign-off of that RTL have not been run to the end.
+window ends, and release 1.2's flow then routes the top without overflow,
+and its detailed route ends with 0 violations (setup -49.5 ps at SS and
+hold -17.6 ps at FF on the extracted wires, before the repair rounds,
+`runs/c14_rtl_mends.rst`). The repair rounds, the top's ECO and the
+sign-off of both revisions on the mended RTL have not been run.
 
 The top is routed with no router violation, streamed to GDS, and passes
 DRC, LVS (metal traced to pins), static drop, power, equivalence,
