@@ -28,8 +28,9 @@ passes (`runs/c13_clean_signoff.rst`). `signoff/pending` is empty.
 The RTL after the release differs from it: commits 25fef0b and 8a13bf7
 mend three defects of the top level (section Status), and the layout of
 the mended RTL, run C14, is not complete (`runs/c14_rtl_mends.rst`). The targets
-table therefore gives release 1.2's layouts, and its RTL figures (bench,
-coverage, mutants) hold for both.
+table therefore gives release 1.2's layouts, and its coverage and mutants
+rows name the RTL that they were measured on. On the mended RTL, `make ci`
+passes the bench, coverage (at least 90%) and mutants checks.
 
 C13 gave `SIGNOFF PASS` for `trg_slice` (28 passed; setup +31.5 ps at SS,
 hold +11.9 ps at FF with 5 ps), `trg_slice_eco` (29; hold +5.8 ps with
